@@ -10,7 +10,7 @@ export TMPDIR := /tmp
 
 include $(wildcard mk/*.mk)
 
-.PHONY: help ci lock-check signoff-ci sim unit
+.PHONY: help ci lock-check signoff-ci sim unit script-tests signoff own-checks
 
 help:
 	@echo "make ci        checks run on every landing"
@@ -19,6 +19,8 @@ help:
 	@echo "make model     Murphi models (outside CI)"
 	@echo "make xcheck    four-state reset simulation"
 	@echo "make synth | floorplan | place    flow stages"
+	@echo "make route     clock tree, repair, routing and GDS"
+	@echo "make signoff   everything from the sources to GDS, the whole sign-off run and the own checks"
 
 # sign-off groups that need only the sources
 signoff-ci:
@@ -30,11 +32,27 @@ sim:
 unit:
 	bash tests/unit/run.sh
 
+# the project's own checks, each on a bad input that it must fail
+script-tests:
+	bash tests/check_scripts.sh build/tests
+
 # The source checks and the flow run side by side; each fails the target on its own.
 ci:
-	$(MAKE) --no-print-directory signoff-ci unit xcheck > build/ci_sources.log 2>&1 & sources=$$!; \
+	$(MAKE) --no-print-directory signoff-ci unit xcheck script-tests > build/ci_sources.log 2>&1 & sources=$$!; \
 	$(MAKE) --no-print-directory ci-flow early check-floorplan FLOW_THREADS=6; flow=$$?; \
 	wait $$sources; status=$$?; \
 	cat build/ci_sources.log; \
 	echo "sources: exit $$status, flow: exit $$flow"; \
 	test $$status -eq 0 -a $$flow -eq 0
+
+# The whole sign-off: every result rebuilt from the sources to GDS and the hand-off views,
+# the sign-off command with every check, and the project's own checks. Both run to the
+# end; the target fails if either does.
+own-checks: handoff
+	bash scripts/own_checks.sh $(abspath $(FLOW_BUILD)) build/own_checks $(THREADS)
+
+signoff: handoff bumps-check
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff || status=1; \
+	bash scripts/own_checks.sh $(abspath $(FLOW_BUILD)) build/own_checks $(THREADS) || status=1; \
+	exit $$status

@@ -10,6 +10,20 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+# Clock cells are SLVT, as in the trunk stage.
+set clock_suffix _ASAP7_75t_SL
+
+# gate size
+# The gates are ICGx1 in RVT in the netlist. Each drives one buffer beside it, but at SS
+# an ICGx1_R is slow; the SLVT ICGx3 has the same function and pins.
+foreach inst [$block getInsts] {
+    if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+        replace_cell [$inst getName] ICGx3$clock_suffix
+    }
+}
+# The larger gates are legalized before they are held in place below.
+detailed_placement
 
 # trunk branches
 set branches [dict create]
@@ -52,7 +66,7 @@ proc report_trunk {title} {
     puts "$title: trunk arrivals from [format %.1f [tcl::mathfunc::min {*}[dict values $times]]]\
         to [format %.1f [tcl::mathfunc::max {*}[dict values $times]]] ps"
     dict for {name time} $times {
-        set cells [lmap cell [dict get $::branches $name] {regsub {_ASAP7_75t_L$} [[$cell getMaster] getName] ""}]
+        set cells [lmap cell [dict get $::branches $name] {regsub {_ASAP7_75t_[A-Z]+$} [[$cell getMaster] getName] ""}]
         puts [format "  %-10s %7.1f ps  %s" $name $time $cells]
     }
 }
@@ -61,9 +75,9 @@ report_trunk "before balance"
 # trunk balance
 # A near branch arrives early because it has less wire. We slow it by stepping one of
 # its buffers down the drive ladder, from the target end, until every branch arrives
-# within a few picoseconds of the latest.
+# within 8 ps of the latest, a third of the 25 ps of spread that the target allows.
 set ladder {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2}
-set tolerance 4.0
+set tolerance 8.0
 for {set round 0} {$round < 40} {incr round} {
     set times [arrivals]
     set latest [tcl::mathfunc::max {*}[dict values $times]]
@@ -71,9 +85,9 @@ for {set round 0} {$round < 40} {incr round} {
     dict for {name time} $times {
         if {$latest - $time <= $tolerance} continue
         foreach cell [lreverse [dict get $branches $name]] {
-            set size [lsearch $ladder [regsub {_ASAP7_75t_L$} [[$cell getMaster] getName] ""]]
+            set size [lsearch $ladder [regsub {_ASAP7_75t_[A-Z]+$} [[$cell getMaster] getName] ""]]
             if {$size < [llength $ladder] - 1} {
-                replace_cell [$cell getName] [lindex $ladder [expr {$size + 1}]]_ASAP7_75t_L
+                replace_cell [$cell getName] [lindex $ladder [expr {$size + 1}]]$clock_suffix
                 set changed 1
                 break
             }
@@ -125,7 +139,7 @@ foreach net $leaf_nets {
     }
     if {![string match ICG* [[$driver getMaster] getName]]} continue
     regexp {u_cg_([a-z0-9]+)\.} [$driver getName] -> region
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clock_gate_driver_$region]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f$clock_suffix] clock_gate_driver_$region]
     $buffer setLocation {*}[$driver getLocation]
     set gated [odb::dbNet_create $block clock_gate_$region]
     $gated setSigType CLOCK
@@ -145,8 +159,8 @@ foreach buffer $gate_drivers {
 
 # SRAM clock pins off the leaf nets
 # The tree builder gives macros a tree of their own, which clocks them well away from
-# their flops. We take the SRAM clock pins off for the build and hang each one on the
-# nearest leaf buffer of its own region afterwards.
+# their flops. We take the SRAM clock pins off for the build and hang each one on its
+# own region's tree afterwards.
 set sram_pins [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -157,13 +171,35 @@ foreach inst [$block getInsts] {
 puts "[dict size $sram_pins] SRAM clock pins taken off for the build"
 
 # leaf trees
-set buffer BUFx12f_ASAP7_75t_L
+set buffer BUFx12f$clock_suffix
 clock_tree_synthesis -clk_nets [lmap net $leaf_nets {$net getName}] \
     -root_buf $buffer -buf_list $buffer -sink_clustering_enable -apply_ndr none
 
 # SRAM clock pins back on their region's tree
-# Dummy loads that balance the tree have no output net and are passed over.
-proc leaf_drivers {net} {
+# On the second pass each SRAM clock pin hung on the nearest leaf buffer, and came 100 ps
+# after that buffer's flops; on the third, a buffer beside the pin fed from the nearest
+# leaf buffer's input net came 110 ps late, since that net's driver stood 180 um away.
+# Each SRAM now gets a BUFx12f beside the tree buffer within 80 um of its pin whose
+# output, plus about 22 ps for the new buffer and 0.3 ps a micron of wire from there to
+# the pin, lands nearest the median arrival of its region's flops.
+proc sinks_below {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set output [$inst findITerm Y]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            if {[$output getNet] ne "NULL"} {
+                lappend found {*}[sinks_below [$output getNet]]
+            }
+        } else {
+            lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $found
+}
+
+proc tree_buffers {net} {
     set found {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
@@ -171,34 +207,53 @@ proc leaf_drivers {net} {
         if {![string match BUF* [[$inst getMaster] getName]]} continue
         set below [[$inst findITerm Y] getNet]
         if {$below eq "NULL"} continue
-        set leaves [leaf_drivers $below]
-        if {[llength $leaves]} {
-            lappend found {*}$leaves
-        } else {
-            lappend found $inst
-        }
+        lappend found $inst {*}[tree_buffers $below]
     }
     return $found
 }
 
+# The linear wire estimate holds up to about 80 um; beyond, the unbuffered wire's delay
+# grows with its square (a buffer 229 um away came 40 ps later than estimated).
+set sram_reach 80.0
+estimate_parasitics -placement
+set sram_buffers {}
 dict for {name entry} $sram_pins {
     lassign $entry pin net
-    lassign [[$pin getInst] getLocation] sram_x sram_y
-    set nearest ""
-    foreach driver [leaf_drivers $net] {
-        lassign [$driver getLocation] x y
-        set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
-        if {$nearest eq "" || $distance < $best} {
-            set nearest $driver
-            set best $distance
+    set pin_box [$pin getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set sinks [sinks_below $net]
+    set times [lsort -real [lmap sink [lrange $sinks 0 end] {get_property [get_pins $sink] arrival_max_rise}]]
+    set median [lindex $times [expr {[llength $times] / 2}]]
+    set chosen ""
+    foreach candidate [tree_buffers $net] {
+        lassign [$candidate getLocation] x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        if {$distance > $sram_reach} continue
+        set output [get_property [get_pins [$candidate getName]/Y] arrival_max_rise]
+        set estimate [expr {$output + 22.0 + 0.3 * $distance}]
+        if {$chosen eq "" || abs($estimate - $median) < abs($best - $median)} {
+            set chosen $candidate
+            set best $estimate
+            set best_distance $distance
         }
     }
-    if {$nearest eq ""} {
-        error "no leaf buffer below [$net getName] for $name"
+    if {$chosen eq ""} {
+        error "no tree buffer below [$net getName] for $name"
     }
-    $pin connect [[$nearest findITerm Y] getNet]
-    puts [format "%-40s on %-30s %6.1f um away" $name [[$nearest findITerm Y] getNet] \
-        [expr {$best / double([$block getDbUnitsPerMicron])}]]
+    set index [llength $sram_buffers]
+    set master [[ord::get_db] findMaster BUFx12f$clock_suffix]
+    set buffer [odb::dbInst_create $block $master clock_sram_$index]
+    $buffer setLocation {*}[$chosen getLocation]
+    $buffer setPlacementStatus PLACED
+    set sram_net [odb::dbNet_create $block clock_sram_$index]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$chosen findITerm Y] getNet]
+    [$buffer findITerm Y] connect $sram_net
+    $pin connect $sram_net
+    lappend sram_buffers $buffer
+    puts [format "%-40s clock_sram_%d beside %s, %.1f um from the pin, estimate %.1f ps against a median of %.1f ps" \
+        $name $index [$chosen getName] $best_distance $best $median]
 }
 
 # legalization
@@ -215,6 +270,94 @@ read_constraints constraints/samburu_rpe_func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_trunk "after the leaf trees"
+
+# balance between the regions
+# Each leaf tree is balanced within itself, but the trees differ in depth and wire. The
+# gate drivers and the free-running branch buffer come after the trunk's ends, so
+# delaying one moves its whole region and leaves the trunk latency alone. Each round
+# puts one more BUFx2 after the driver of every region whose median sink arrival lies
+# more than 10 ps before the latest region's median before the balance; that target
+# stays fixed, since a moving one let the regions push each other up by 40 ps.
+# (Stepping the driver down the drive ladder instead moved a region by only 3 to 6 ps in
+# all, since it drives one buffer.)
+
+set region_drivers [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^clock_gate_driver_(.+)$} [$inst getName] -> region]} {
+        dict set region_drivers $region $inst
+    } elseif {[$inst getName] eq "clock_free_branch"} {
+        dict set region_drivers free $inst
+    }
+}
+set region_sinks [dict create]
+dict for {region driver} $region_drivers {
+    dict set region_sinks $region [lmap pin [sinks_below [[$driver findITerm Y] getNet]] {get_pins $pin}]
+}
+
+proc region_medians {} {
+    set found [dict create]
+    dict for {region pins} $::region_sinks {
+        set times [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
+        dict set found $region [lindex $times [expr {[llength $times] / 2}]]
+    }
+    return $found
+}
+
+proc report_regions {title} {
+    puts "$title: median sink arrival of each region"
+    dict for {region time} [region_medians] {
+        set driver [dict get $::region_drivers $region]
+        puts [format "  %-10s %7.1f ps  %s" $region $time [[$driver getMaster] getName]]
+    }
+}
+
+report_regions "before the balance between regions"
+set region_tolerance 10.0
+set pad_count 0
+set pads {}
+set latest [tcl::mathfunc::max {*}[dict values [region_medians]]]
+for {set round 0} {$round < 12} {incr round} {
+    set medians [region_medians]
+    set changed 0
+    dict for {region time} $medians {
+        if {$latest - $time <= $region_tolerance} continue
+        set driver [dict get $region_drivers $region]
+        lassign [$driver getLocation] x y
+        set name clock_pad_${region}_$pad_count
+        incr pad_count
+        # The pad takes over the driver's net with all its sinks, and the driver now
+        # drives only the pad. (insert_buffer refuses clock nets: RSZ-3003.)
+        set net [[$driver findITerm Y] getNet]
+        set pad [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2$clock_suffix] $name]
+        $pad setLocation $x $y
+        $pad setPlacementStatus PLACED
+        set pad_input [odb::dbNet_create $block $name]
+        $pad_input setSigType CLOCK
+        set held [$driver isDoNotTouch]
+        $driver setDoNotTouch 0
+        [$driver findITerm Y] disconnect
+        [$driver findITerm Y] connect $pad_input
+        $driver setDoNotTouch $held
+        [$pad findITerm A] connect $pad_input
+        [$pad findITerm Y] connect $net
+        lappend pads $pad
+        dict set region_drivers $region $pad
+        set changed 1
+    }
+    if {!$changed} break
+    estimate_parasitics -placement
+}
+report_regions "after $round rounds of balance between regions"
+# A cell marked dont_touch gets no supply from global_connect, so the pads are marked
+# only once they are connected.
+global_connect
+check_supply_pins
+foreach pad $pads {
+    $pad setDoNotTouch 1
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
 
 file mkdir $clock_build/reports
 set report $clock_build/reports/4_1_clock_tree_timing.rpt

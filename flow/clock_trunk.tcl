@@ -15,6 +15,11 @@ proc microns {value} {
     return [expr {$value / double($::dbu)}]
 }
 
+# Clock cells are SLVT: a BUFx16f stage of the first pass in LVT cost about 27 ps at SS,
+# and the trunk came out 1 to 5 ps over its 160 ps. They are a few hundred cells of the
+# design, so the SLVT share barely moves.
+set clock_suffix _ASAP7_75t_SL
+
 proc master {name} {
     set found [[ord::get_db] findMaster $name]
     if {$found eq "NULL"} {
@@ -39,9 +44,8 @@ proc sinks_of {net} {
     }]
 }
 
-proc median {values} {
-    set sorted [lsort -integer $values]
-    return [lindex $sorted [expr {[llength $sorted] / 2}]]
+proc middle {values} {
+    return [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
 }
 
 # regional gates
@@ -66,9 +70,11 @@ foreach region $regions {
 }
 
 # gates and enable registers to their regions
-# A gate goes to the median point of its flops, which is the point of least total
-# Manhattan wire to them. Its enable register and the inverter after the register's QN
-# follow it, so that the hop from the enable register to ENA stays a few microns long.
+# A gate goes to the middle of the bounding box of its flops, which is where the leaf
+# tree's H-tree puts its first buffer. On the first pass the gates stood at the median
+# of their flops instead, and port 0's gate driver then spent 66 ps on the wire to that
+# first buffer. The enable register and the inverter after the register's QN follow the
+# gate, so that the hop from the enable register to ENA stays a few microns long.
 foreach region $regions {
     set gate [dict get $gates $region]
     set xs {}
@@ -79,8 +85,8 @@ foreach region $regions {
         lappend xs $x
         lappend ys $y
     }
-    set gate_x [median $xs]
-    set gate_y [median $ys]
+    set gate_x [middle $xs]
+    set gate_y [middle $ys]
     $gate setLocation $gate_x $gate_y
     $gate setPlacementStatus PLACED
 
@@ -107,18 +113,18 @@ foreach region $regions {
 
 # free-running branch
 # Every flop still on the port net after the gates moved away is on clk_free. Its buffer
-# stands at the median of those flops, like a gate.
+# stands in the middle of those flops, like a gate.
 set free_sinks [lmap iterm [sinks_of $port_net] {
     if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
     set iterm
 }]
 set xs [lmap iterm $free_sinks {lindex [[$iterm getInst] getLocation] 0}]
 set ys [lmap iterm $free_sinks {lindex [[$iterm getInst] getLocation] 1}]
-set free_x [median $xs]
-set free_y [median $ys]
+set free_x [middle $xs]
+set free_y [middle $ys]
 set free_net [odb::dbNet_create $block clk_free]
 $free_net setSigType CLOCK
-set free_buffer [odb::dbInst_create $block [master BUFx12f_ASAP7_75t_L] clock_free_branch]
+set free_buffer [odb::dbInst_create $block [master BUFx12f$clock_suffix] clock_free_branch]
 $free_buffer setLocation $free_x $free_y
 $free_buffer setPlacementStatus PLACED
 [$free_buffer findITerm Y] connect $free_net
@@ -161,15 +167,15 @@ proc path_point {target_x target_y distance} {
 }
 
 # Every branch gets enough stages that no segment is longer than the segment length
-# below, spread evenly along it, the last at its target. At SS a stage costs about 27 ps
-# plus 0.33 ps for each micron of its segment (BUFx16f, M5 wire), which this trunk
-# followed within 15 ps before balancing. A near branch would arrive up to 70 ps early,
-# so it gets whole padding stages at its target from that estimate. A padding stage
-# drives only the next cell and costs about 22 ps. The clock tree stage trims what is
+# below, spread evenly along it, the last at its target. At SS an LVT stage cost about
+# 27 ps plus 0.33 ps for each micron of its segment (BUFx16f, M5 wire), which the first
+# trunk followed within 15 ps before balancing; the SLVT stage is taken as 21 ps. A near
+# branch would arrive up to 70 ps early, so it gets whole padding stages at its target
+# from that estimate. A padding stage drives only the next cell and costs about 17 ps. The clock tree stage trims what is
 # left by sizing, which can only slow a branch, so padding rounds down.
 set segment_length [expr {120 * $dbu}]
-set stage_delay 27.0
-set padding_delay 22.0
+set stage_delay 21.0
+set padding_delay 17.0
 set wire_delay [expr {0.33 / $dbu}]
 set longest 0
 dict for {name target} $targets {
@@ -187,7 +193,7 @@ dict for {name length} $lengths {
 puts "trunk: $stages stages below the root, longest branch [format %.1f [microns $longest]] um"
 
 # trunk cells and nets
-set root [odb::dbInst_create $block [master BUFx16f_ASAP7_75t_L] clock_trunk_root]
+set root [odb::dbInst_create $block [master BUFx16f$clock_suffix] clock_trunk_root]
 $root setLocation $root_x $root_y
 $root setPlacementStatus PLACED
 [$root findITerm A] connect $port_net
@@ -203,7 +209,7 @@ dict for {name target} $targets {
     puts [format "  %-10s %6.1f um, %d stages and %d padding" $name [microns $length] $stages $padding]
     set previous $root_net
     for {set stage 1} {$stage <= $stages + $padding} {incr stage} {
-        set cell [odb::dbInst_create $block [master BUFx16f_ASAP7_75t_L] clock_trunk_${name}_$stage]
+        set cell [odb::dbInst_create $block [master BUFx16f$clock_suffix] clock_trunk_${name}_$stage]
         set distance [expr {$length * min($stage, $stages) / $stages}]
         $cell setLocation {*}[path_point $target_x $target_y $distance]
         $cell setPlacementStatus PLACED

@@ -6,15 +6,35 @@ set_thread_count $::env(FLOW_THREADS)
 
 source $platform_dir/liberty_suppressions.tcl
 
-# slow corner, all three flavours, and the SRAMs' typical-only views
-foreach flavour {LVT RVT SLVT} {
-    foreach file [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${flavour}_SS_nldm_*.lib*]] {
-        read_liberty $file
-    }
+# corners
+# Stages through the clock tree time the slow corner alone. The stages after it repair
+# and report hold at the fast corner as well: they run with FLOW_CORNERS set to
+# "slow fast", which defines the two corners before any library is read.
+set flow_corners {slow}
+if {[info exists ::env(FLOW_CORNERS)]} {
+    set flow_corners $::env(FLOW_CORNERS)
 }
+set corner_libraries {slow SS fast FF}
+set corner_option {}
+if {[llength $flow_corners] > 1} {
+    define_corners {*}$flow_corners
+}
+
+# all three flavours at each corner, and the SRAMs' typical-only views in every corner
 set macro_masters {fakeram_256x128 fakeram7_256x32 fakeram_256x64}
-foreach macro $macro_masters {
-    read_liberty $platform_dir/lib/NLDM/$macro.lib
+foreach corner $flow_corners {
+    if {[llength $flow_corners] > 1} {
+        set corner_option [list -corner $corner]
+    }
+    set pvt [dict get $corner_libraries $corner]
+    foreach flavour {LVT RVT SLVT} {
+        foreach file [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${flavour}_${pvt}_nldm_*.lib*]] {
+            read_liberty {*}$corner_option $file
+        }
+    }
+    foreach macro $macro_masters {
+        read_liberty {*}$corner_option $platform_dir/lib/NLDM/$macro.lib
+    }
 }
 
 # Settings that need a linked design: wire parasitics, and the platform's dont-use list

@@ -1,5 +1,6 @@
 # samburu_rpe sign-off configuration
-include = "signoff/samburu_rpe.limits.toml"
+# the locked limits, and the bump feed points that scripts/bump_sources.tcl writes
+include = ["signoff/samburu_rpe.limits.toml", "signoff/samburu_rpe.bumps.toml"]
 design = "design.json"
 
 # a flat block of about 50,000 cells: every tool gets more time
@@ -65,3 +66,8 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# The committed feed points are the ones that the grid stage gives now.
+[[rebuilt]]
+committed = "signoff/samburu_rpe.bumps.toml"
+built = "build/flow/bumps.toml"

@@ -1,0 +1,23 @@
+# Detailed routing and filler cells
+
+source flow/setup.tcl
+open_stage 5_1_global_route
+if {![grt::have_routes]} {
+    error "5_1_global_route.odb holds no global routes"
+}
+set_routing_layers -signal M2-M7 -clock M6-M7
+
+file mkdir $flow_build/reports
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -save_guide_updates -verbose 1 \
+    -output_drc $flow_build/reports/5_2_detail_route_drc.rpt -drc_report_iter_step 10
+
+# The kit's LEF has no antenna rules, so this reports none by construction.
+check_antennas -report_file $flow_build/reports/5_2_antennas.rpt
+
+# filler cells in every gap, LVT like the rows' other fillers
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+global_connect
+check_supply_pins
+check_placement -verbose
+
+write_db $flow_build/5_2_detail_route.odb

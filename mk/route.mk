@@ -1,0 +1,85 @@
+# Timing repair on the built tree, routing, the final database, GDS and hand-off views.
+# The stages read the clock tree of CLOCK_BUILD and write to FLOW_BUILD, where the
+# sign-off configuration finds 6_final.odb and 6_final.gds.
+
+FLOW_BUILD ?= build/flow
+CLOCK_BUILD ?= build/clock
+
+route_flow_dir := $(abspath $(FLOW_BUILD))
+route_clock_dir := $(abspath $(CLOCK_BUILD))
+route_stamp = $(shell scripts/content_stamp.sh $(route_flow_dir)/stamps/$(1) "" $(2))$(route_flow_dir)/stamps/$(1)
+route_common := flow/setup.tcl flow/slacks.tcl constraints/samburu_rpe_func.sdc
+timing_repair_stamp := $(call route_stamp,timing_repair,$(route_common) flow/timing_repair.tcl)
+global_route_stamp := $(call route_stamp,global_route,$(route_common) flow/global_route.tcl)
+detail_route_stamp := $(call route_stamp,detail_route,flow/setup.tcl flow/detail_route.tcl)
+final_stamp := $(call route_stamp,final,flow/setup.tcl flow/final.tcl constraints/samburu_rpe_shift.sdc)
+two_corners := FLOW_CORNERS="slow fast" CLOCK_BUILD=$(route_clock_dir)
+
+.PHONY: timing-repair global-route detail-route final gds route
+
+timing-repair: $(route_flow_dir)/4_2_timing_repair.odb
+global-route: $(route_flow_dir)/5_1_global_route.odb
+detail-route: $(route_flow_dir)/5_2_detail_route.odb
+final: $(route_flow_dir)/6_final.odb
+gds: $(route_flow_dir)/6_final.gds
+route: gds
+
+$(route_flow_dir)/4_2_timing_repair.odb: $(route_clock_dir)/4_1_clock_tree.odb $(timing_repair_stamp)
+	$(call run_stage,flow/timing_repair.tcl,4_2_timing_repair,$(two_corners))
+
+$(route_flow_dir)/5_1_global_route.odb: $(route_flow_dir)/4_2_timing_repair.odb $(global_route_stamp)
+	$(call run_stage,flow/global_route.tcl,5_1_global_route,$(two_corners))
+
+$(route_flow_dir)/5_2_detail_route.odb: $(route_flow_dir)/5_1_global_route.odb $(detail_route_stamp)
+	$(call run_stage,flow/detail_route.tcl,5_2_detail_route)
+
+$(route_flow_dir)/6_final.odb: $(route_flow_dir)/5_2_detail_route.odb $(final_stamp)
+	$(call run_stage,flow/final.tcl,6_final)
+	klayout -zz -r scripts/layout_image.py -rd def=$(route_flow_dir)/6_final.def \
+		-rd image=$(route_flow_dir)/6_final.png
+
+# GDS
+# The platform's KLayout technology carries its layer map. Its LEF paths are written
+# relative to the folder of the DEF, as the stream script reads them from there. The
+# SRAMs have no GDS in the kit, so their cells stay empty (the flow's own allowance).
+platform := $(FLOW_HOME)/platforms/asap7
+stream_lefs := $(platform)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(platform)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram_256x64,$(platform)/lef/$(macro).lef)
+stream_gds := $(foreach vt,L R SL,$(platform)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(route_flow_dir)/klayout.lyt:
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(platform)/KLayout/asap7.lyt \
+		--output $@ --lef-files $(stream_lefs) --reference-dir $(route_flow_dir)
+
+$(route_flow_dir)/6_final.gds: $(route_flow_dir)/6_final.odb $(route_flow_dir)/klayout.lyt
+	set -o pipefail; cd $(route_flow_dir) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=samburu_rpe \
+		-rd in_def=6_final.def -rd in_files="$(stream_gds)" -rd seal_file="" \
+		-rd out_file=6_final.gds -rd tech_file=klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee logs/6_gds.log
+
+# IR-drop feed points
+# bumps-check writes them from the grid stage into the build, where sign-off compares
+# them with the committed copy; bumps renews the committed copy.
+.PHONY: bumps bumps-check
+$(route_flow_dir)/bumps.toml: $(route_flow_dir)/2_5_pdn.odb scripts/bump_sources.tcl
+	set -o pipefail; PDN_DB=$< openroad -no_init -no_splash -exit scripts/bump_sources.tcl 2>&1 \
+		| sed -n '/^# Generated/,$$p' > $@.tmp
+	mv $@.tmp $@
+
+bumps-check: $(route_flow_dir)/bumps.toml
+
+bumps: $(route_flow_dir)/bumps.toml
+	cp $< signoff/samburu_rpe.bumps.toml
+
+# hand-off views: GDS, abstract LEF, netlist, SPEF, SDC of both modes, and a Liberty
+# model at each corner
+.PHONY: handoff
+timing_model_stamp := $(call route_stamp,timing_model,flow/setup.tcl flow/timing_model.tcl constraints/samburu_rpe_func.sdc)
+
+$(route_flow_dir)/6_final_%.lib: $(route_flow_dir)/6_final.odb $(timing_model_stamp)
+	$(call run_stage,flow/timing_model.tcl,6_timing_model_$*,FLOW_CORNERS=$*)
+
+handoff: $(route_flow_dir)/6_final.gds $(route_flow_dir)/6_final_slow.lib $(route_flow_dir)/6_final_fast.lib
+	@ls -l $(addprefix $(route_flow_dir)/,6_final.gds 6_final.lef 6_final.v 6_final.spef \
+		6_final_func.sdc 6_final_shift.sdc 6_final_slow.lib 6_final_fast.lib)
