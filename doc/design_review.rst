@@ -11,7 +11,9 @@ come from that review. Rows S1 to S5 come from a second pass over the fixed
 plan, which worked its queue freeing, resets, tick counting, issue order and
 divergence log through further cases. Rows F1 to F4 are faults that the
 testbenches and the first placement found in the RTL. A later change to the
-architecture gets the same review.
+architecture gets the same review. Rows C1 to C5 come from the review of the
+clock structure after the clock passes of r05, by an engineer who had no part
+in it and had only the requirements and the changed clock section.
 
 Bench runs are named by their +test name (Verification, Testbench runs, in
 samburu-rpe specification), unit testbenches and Murphi models by file name,
@@ -262,6 +264,56 @@ WINDOW_DEPTH 512.
        changed port
      - Fixed in the RTL, simulation passes. Placed timing of the fixed RTL
        not yet recorded.
+   * - C1
+     - serious
+     - Proposed change after r05c: each gate at the middle of its flops'
+       bounding box. Every box is centred within about 40 um of the inner
+       corner, so the trunk branches shrink to 15 to 76 um and the long runs
+       move into the leaf trees, which have no latency target and no M6/M7
+       rule. The trunk figures then pass (70 to 87 ps) while insertion fails.
+     - Change withdrawn: the gates stay at the median of their flops, in
+       their regions, and the trunk runs both legs. Its figures are kept in
+       the run record.
+     - r05 (pass r05e), r06
+     - Withdrawn
+   * - C2
+     - serious
+     - The placer spreads each port's flops from its strip past its queue
+       group into the band, so every leaf tree spans most of the L. With 331
+       um from the inner corner to the far corner, a leaf of 4,500 flops
+       cannot stay within 160 ps, and the trees spread by 71 to 150 ps
+       inside themselves, which the skew budget does not allow for.
+     - Not fixed in the first full pass. Keeping each region's flops
+       together (placement fences) before the tree is built is the fix to
+       try next.
+     - clock report of r05 and r06
+     - Open: insertion and skew missed
+   * - C3
+     - serious
+     - With 178 ps of skew, a short path between neighbouring flops of two
+       regions needs about 210 ps of data delay at SS to hold, and a loop
+       inside one cycle loses about 250 ps.
+     - Hold repair at both corners after the tree, with scan_en free so that
+       shift paths are repaired too.
+     - Timing repair stage and sign-off timing of r06
+     - Open until r06 is signed off
+   * - C4
+     - moderate
+     - An SRAM's clock is balanced to its region's median arrival, while the
+       flops that drive its inputs may be clocked up to 130 ps later, which
+       the SRAM's setup pays.
+     - Not fixed. Balancing each SRAM to the mean arrival of the flops
+       joined to its pins is the fix to try.
+     - Sign-off timing of r06 (SRAM setup and hold)
+     - Open
+   * - C5
+     - minor
+     - The clock table still gave ICGx1 and padding of near gates, and the
+       gate enable section an offset of 190 ps, against the measured ICGx3,
+       branch sizing and offsets of 197 to 392 ps.
+     - Text corrected from the measured figures.
+     - r05, r06
+     - Fixed
 
 The review also checked these without finding a fault: the 30% notch and the
 macro area, pin counts against edge lengths, the enable hop to the regional

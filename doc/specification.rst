@@ -806,9 +806,15 @@ has to run along both legs of the L. It is a chain of placed buffers that
 feeds the six regional gates (``u_cg_fetch``, ``u_cg_scoreboard`` and
 ``u_cg_port0`` to ``u_cg_port3``) and one free-running branch. The branch is a
 buffer at the same depth as the gates, and it clocks the enable registers, the
-reset synchronizers, the register file and the tick counters. A port gate
-stands between the port strip and the queue group of its port, the fetch gate
-at the corner and the scoreboard gate in the band.
+reset synchronizers, the register file and the tick counters.
+
+A port gate stands between the port strip and the queue group of its port, the
+fetch gate at the corner and the scoreboard gate in the band. The clock stage
+places each gate at the median of its flops, which falls there.
+
+Every clock cell (trunk, gates, their drivers and the leaf trees) is SLVT,
+and the gates are resized from the netlist's ICGx1 to ICGx3, with the same
+function and pins. These are about 1,000 of the design's cells.
 
 The trunk nets are routed on M6 and M7 with double width and double spacing.
 The spacing isolates them from signal coupling without shield wires. The
@@ -820,8 +826,15 @@ small.
 Below each gate, and below the free-running branch, a leaf tree is built by
 ``clock_tree_synthesis -clk_nets`` on the gate output, and the leaf trees are
 balanced to one insertion. The SRAM clock pins hang on the leaf tree of their
-region. A separate macro tree would clock the SRAMs well before or after their
-flops and cost many hold buffers.
+region (the divergence log's SRAM is behind the scoreboard gate, like the
+compare unit). A separate macro tree would clock the SRAMs well before or after their
+flops and cost many hold buffers. Each SRAM gets a buffer of its own, fed
+from the net of its region's tree within 80 um whose arrival, with the
+buffer and the wire to the pin, comes nearest the median arrival of the
+region's flops. The trees are then balanced with each other: a region whose
+median flop arrival lies more than 10 ps before the latest region's gets
+BUFx2 stages after its gate driver (after the branch buffer for the
+free-running branch), which moves its whole tree and leaves the trunk alone.
 
 ============================= ================ ==============================
 Segment                       Budget (SS)      Derivation
@@ -829,27 +842,32 @@ Segment                       Budget (SS)      Derivation
 Clock port to each gate       at most 160 ps   230 um to the port 0 gate at
                                                0.5 ps/um is 115 ps, plus the
                                                input buffer
-Gate (ICGx1)                  about 30 ps      estimate
+Gate (ICGx3) and its driver   about 40 ps      measured, SS
 Leaf tree                     at most 160 ps   350 - 160 - 30
 Insertion                     at most 350 ps
-Spread of the gate arrivals   at most 25 ps    near gates are padded to the
-                                               far ones
+Spread of the gate arrivals   at most 25 ps    near trunk branches are
+                                               slowed to the far ones
 Skew, all clock pins          at most 80 ps    25 of spread leaves 55 ps
                                                between leaf trees
 ============================= ================ ==============================
 
+This budget leaves nothing for spread inside one leaf tree. The trees of the
+first full pass spread by 71 to 150 ps inside themselves, because the placer
+spreads each region's flops over most of the L (runs r05 and r06).
+
 Gate enables
 ~~~~~~~~~~~~
 
-A gate sees the clock about 190 ps before its flops do, and an enable path
-that ends at a gate loses that much of its cycle. We keep this loss off the
+A gate sees the clock 200 to 400 ps before its flops do (r05 and r06), and
+an enable path that ends at a gate loses that much of its cycle. We keep this loss off the
 long paths. The enable of each gate comes from a register placed beside the
 gate and clocked by the free-running branch at leaf timing. The path from the
 idle logic of a region across the L to that register keeps a full cycle, and
 only the short hop from the register to the gate loses the trunk-to-leaf
-offset. Even if the whole insertion of 350 ps is taken as the offset, with
-35 ps of uncertainty and about 80 ps of clock-to-output and setup, the hop
-keeps about 785 ps for a few microns of wire. The enable register switches
+offset. Even with the whole insertion of the first full pass (about 500 ps)
+taken as the offset, with 35 ps of uncertainty and about 80 ps of
+clock-to-output and setup, the hop keeps about 635 ps for a few microns of
+wire. The enable register switches
 after the rising edge at the gate, while the latch of the gate is closed, and
 cannot glitch the gated clock.
 

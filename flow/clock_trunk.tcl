@@ -44,8 +44,9 @@ proc sinks_of {net} {
     }]
 }
 
-proc middle {values} {
-    return [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+proc median {values} {
+    set sorted [lsort -integer $values]
+    return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
 # regional gates
@@ -70,11 +71,13 @@ foreach region $regions {
 }
 
 # gates and enable registers to their regions
-# A gate goes to the middle of the bounding box of its flops, which is where the leaf
-# tree's H-tree puts its first buffer. On the first pass the gates stood at the median
-# of their flops instead, and port 0's gate driver then spent 66 ps on the wire to that
-# first buffer. The enable register and the inverter after the register's QN follow the
-# gate, so that the hop from the enable register to ENA stays a few microns long.
+# A gate goes to the median point of its flops, which is the point of least total
+# Manhattan wire to them and lies in its region, so that the trunk runs along both legs
+# to the gates. (A gate at the middle of its flops' bounding box, where the leaf tree's
+# H-tree starts, gave less insertion, but every box is centred near the inner corner and
+# the trunk then no longer runs the legs.) The enable register and the inverter after
+# the register's QN follow the gate, so that the hop from the enable register to ENA
+# stays a few microns long.
 foreach region $regions {
     set gate [dict get $gates $region]
     set xs {}
@@ -85,8 +88,8 @@ foreach region $regions {
         lappend xs $x
         lappend ys $y
     }
-    set gate_x [middle $xs]
-    set gate_y [middle $ys]
+    set gate_x [median $xs]
+    set gate_y [median $ys]
     $gate setLocation $gate_x $gate_y
     $gate setPlacementStatus PLACED
 
@@ -113,15 +116,15 @@ foreach region $regions {
 
 # free-running branch
 # Every flop still on the port net after the gates moved away is on clk_free. Its buffer
-# stands in the middle of those flops, like a gate.
+# stands at the median of those flops, like a gate.
 set free_sinks [lmap iterm [sinks_of $port_net] {
     if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
     set iterm
 }]
 set xs [lmap iterm $free_sinks {lindex [[$iterm getInst] getLocation] 0}]
 set ys [lmap iterm $free_sinks {lindex [[$iterm getInst] getLocation] 1}]
-set free_x [middle $xs]
-set free_y [middle $ys]
+set free_x [median $xs]
+set free_y [median $ys]
 set free_net [odb::dbNet_create $block clk_free]
 $free_net setSigType CLOCK
 set free_buffer [odb::dbInst_create $block [master BUFx12f$clock_suffix] clock_free_branch]

@@ -6,9 +6,14 @@ design = "design.json"
 # a flat block of about 50,000 cells: every tool gets more time
 patience = 4
 
+# The database is the final one; a check of an earlier stage names it with
+# -D stage=4_2_timing_repair, say.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
+odb = "build/flow/$stage.odb"
 gds = "build/flow/6_final.gds"
 
 [[macro]]
