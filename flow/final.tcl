@@ -8,6 +8,16 @@ if {![design_is_routed]} {
 }
 
 set block [ord::get_db_block]
+
+# net names
+# The clock stages name a buffer and its output net alike, which a Verilog netlist
+# cannot hold (yosys stops on the second declaration), so such nets get a suffix.
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+    }
+}
+
 write_db $flow_build/6_final.odb
 write_def $flow_build/6_final.def
 write_verilog $flow_build/6_final.v

@@ -76,3 +76,25 @@ output_ns = [0.0, 4.0]
 [[rebuilt]]
 committed = "signoff/samburu_rpe.bumps.toml"
 built = "build/flow/bumps.toml"
+
+# clock-domain crossings, all in the APB bridge and the reset synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_apb_bridge.acknowledge", "u_regs.irq_core", "u_core_reset_in_pclk.sync_second"]
+reason = "request and acknowledge of the four-phase APB handshake, the interrupt level, and the core reset as the pclk side saw it, each a level through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.held_addr", "u_apb_bridge.held_wdata", "u_apb_bridge.held_write"]
+reason = "held stable by the pclk side from before request rises until acknowledge returns; the core side takes them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.reg_rdata", "u_regs.reg_error"]
+reason = "held by the core side from before acknowledge rises until request falls; the pclk side loads PRDATA and PSLVERR only after its synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "pclk_rst_n"]
+reason = "asynchronous resets, asserted at once and released through two flops of each clock that they reset"
