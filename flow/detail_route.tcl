@@ -8,7 +8,7 @@ if {![grt::have_routes]} {
 set_routing_layers -signal M2-M7 -clock M6-M7
 
 file mkdir $flow_build/reports
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -save_guide_updates -verbose 1 \
+detailed_route -save_guide_updates -verbose 1 \
     -output_drc $flow_build/reports/5_2_detail_route_drc.rpt -drc_report_iter_step 10
 
 # The kit's LEF has no antenna rules, so this reports none by construction.
