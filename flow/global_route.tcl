@@ -4,6 +4,91 @@ source flow/setup.tcl
 source flow/slacks.tcl
 open_stage 4_2_timing_repair
 
+# SRAM pins onto the M4 tracks
+# The SRAM pins are 24 nm squares on M4 at the macro's edge, inside an obstruction
+# that covers the whole macro, so a wire can reach one only end-on along its track.
+# The macros were placed on the row grid, which leaves every pin 6 or 24 nm off its
+# M4 track, and the first detailed route stopped (DRT-0255) at u_port0.u_wq's pins.
+# Each macro moves by at most half a track so that its pins lie on the tracks, and
+# the vias that join its M4 supply bars to the M5 straps move with it.
+set block [ord::get_db_block]
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] track_origin track_count track_step
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set pin_box [[$inst findITerm clk] getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set phase [expr {($pin_y - $track_origin) % $track_step}]
+    set shift [expr {$phase <= $track_step / 2 ? -$phase : $track_step - $phase}]
+    if {$shift == 0} continue
+
+    set supply_vias {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach sbox [$swire getWires] {
+                if {![$sbox isVia]} continue
+                set via [$sbox getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$sbox getTechVia]
+                }
+                if {[[$via getBottomLayer] getName] ne "M4"} continue
+                if {[$sbox xMin] < [$box xMin] || [$sbox xMax] > [$box xMax]} continue
+                if {[$sbox yMin] < [$box yMin] || [$sbox yMax] > [$box yMax]} continue
+                lappend supply_vias [list $swire $sbox]
+            }
+        }
+    }
+    foreach entry $supply_vias {
+        lassign $entry swire sbox
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+            set via [$sbox getTechVia]
+        }
+        lassign [$sbox getViaXY] x y
+        set shape [$sbox getWireShapeType]
+        odb::dbSBox_destroy $sbox
+        odb::dbSBox_create $swire $via $x [expr {$y + $shift}] $shape
+    }
+
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    lassign [$inst getLocation] x y
+    $inst setLocation $x [expr {$y + $shift}]
+    $inst setPlacementStatus $status
+    puts [format "%-40s moved %+d nm, %d supply vias with it" [$inst getName] $shift [llength $supply_vias]]
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# SRAM keep-out
+# The first detailed route stopped (DRT-0255) on a hold buffer 0.38 um from the
+# addr_in[5] pin of a 256x128 SRAM, whose pins are 24 nm squares on M4 along one edge.
+# Cells within 1 um of a macro's pin edge are legalized out of that band under a
+# temporary blockage; the row-end taps there are fixed and stay.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set band [expr {1 * $dbu}]
+set keep_outs {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set pin_box [[$inst findITerm clk] getBBox]
+    if {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]} {
+        set x0 [expr {[$box xMin] - $band}]
+        set x1 [$box xMin]
+    } else {
+        set x0 [$box xMax]
+        set x1 [expr {[$box xMax] + $band}]
+    }
+    lappend keep_outs [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
+}
+detailed_placement
+foreach blockage $keep_outs {
+    odb::dbBlockage_destroy $blockage
+}
+check_placement -verbose
+
 # The router takes its clock nets from the timing graph, so the clocks come first.
 set ::clock_tree_built 1
 read_constraints constraints/samburu_rpe_func.sdc
