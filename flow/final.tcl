@@ -1,6 +1,7 @@
-# Final database and the hand-off views: DEF, netlist, SPEF at each corner, SDC, abstract
+# Final database and the hand-off views: DEF, netlist, SPEF, SDC, abstract
 
 source flow/setup.tcl
+source flow/net_names.tcl
 open_stage 5_2_detail_route
 
 if {![design_is_routed]} {
@@ -9,14 +10,7 @@ if {![design_is_routed]} {
 
 set block [ord::get_db_block]
 
-# net names
-# The clock stages name a buffer and its output net alike, which a Verilog netlist
-# cannot hold (yosys stops on the second declaration), so such nets get a suffix.
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename "[$net getName]_net"
-    }
-}
+puts "[rename_clashing_nets $block] nets renamed"
 
 write_db $flow_build/6_final.odb
 write_def $flow_build/6_final.def

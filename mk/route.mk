@@ -12,7 +12,7 @@ route_common := flow/setup.tcl flow/slacks.tcl constraints/samburu_rpe_func.sdc
 timing_repair_stamp := $(call route_stamp,timing_repair,$(route_common) flow/timing_repair.tcl)
 global_route_stamp := $(call route_stamp,global_route,$(route_common) flow/global_route.tcl)
 detail_route_stamp := $(call route_stamp,detail_route,flow/setup.tcl flow/detail_route.tcl)
-final_stamp := $(call route_stamp,final,flow/setup.tcl flow/final.tcl constraints/samburu_rpe_shift.sdc)
+final_stamp := $(call route_stamp,final,flow/setup.tcl flow/net_names.tcl flow/final.tcl constraints/samburu_rpe_shift.sdc)
 two_corners := FLOW_CORNERS="slow fast" CLOCK_BUILD=$(route_clock_dir)
 
 .PHONY: timing-repair global-route detail-route final gds route
@@ -83,3 +83,10 @@ $(route_flow_dir)/6_final_%.lib: $(route_flow_dir)/6_final.odb $(timing_model_st
 handoff: $(route_flow_dir)/6_final.gds $(route_flow_dir)/6_final_slow.lib $(route_flow_dir)/6_final_fast.lib
 	@ls -l $(addprefix $(route_flow_dir)/,6_final.gds 6_final.lef 6_final.v 6_final.spef \
 		6_final_func.sdc 6_final_shift.sdc 6_final_slow.lib 6_final_fast.lib)
+
+# An earlier stage's database for sign-off, as build/flow/STAGE_copy.odb:
+# make stage-copy STAGE=5_1_global_route, then signoff run ... -D stage=5_1_global_route_copy
+.PHONY: stage-copy
+stage-copy:
+	STAGE_DB=$(route_flow_dir)/$(STAGE).odb COPY_DB=$(route_flow_dir)/$(STAGE)_copy.odb \
+		openroad -no_init -no_splash -exit scripts/stage_copy.tcl
