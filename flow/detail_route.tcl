@@ -7,8 +7,23 @@ if {![grt::have_routes]} {
 }
 set_routing_layers -signal M2-M7 -clock M6-M7
 
+# trunk rule on M6 and M7 only
+# The trunk's double width and spacing on M2 to M5 broke the kit's rectangle-only
+# rule wherever a wide wire met a via (93 of the 99 markers that a first detailed route
+# could not clear, all on trunk nets). The trunk runs on M6 and M7, and only its short
+# drops to the buffer pins use the lower layers, so the rule now covers M6 and M7.
+create_ndr -name clock_trunk_upper -spacing {M6:M7 *2} -width {M6:M7 *2}
+foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+        assign_ndr -ndr clock_trunk_upper -net [$net getName]
+    }
+}
+
 file mkdir $flow_build/reports
-detailed_route -save_guide_updates -verbose 1 \
+# At most 16 rounds: the design reached about 100 markers by the ninth on its first run,
+# and what is left after 16 is listed rather than waited for.
+detailed_route -save_guide_updates -verbose 1 -droute_end_iter 16 \
     -output_drc $flow_build/reports/5_2_detail_route_drc.rpt -drc_report_iter_step 10
 
 # The kit's LEF has no antenna rules, so this reports none by construction.
