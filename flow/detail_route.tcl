@@ -26,11 +26,16 @@ file mkdir $flow_build/reports
 detailed_route -save_guide_updates -verbose 1 -droute_end_iter 16 \
     -output_drc $flow_build/reports/5_2_detail_route_drc.rpt -drc_report_iter_step 10
 
+write_db $flow_build/5_2_routed.odb
+
 # The kit's LEF has no antenna rules, so this reports none by construction.
 check_antennas -report_file $flow_build/reports/5_2_antennas.rpt
 
-# filler cells in every gap, LVT like the rows' other fillers
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# filler cells in every gap
+# The filler of each gap must match the threshold implant of its neighbours, so all
+# three flavours are offered.
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+    FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
 check_supply_pins
 check_placement -verbose
