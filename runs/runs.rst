@@ -18,7 +18,13 @@ r02a  first RTL                            detailed place   -282.0    -215.0    
 r02b  counters a cycle late                detailed place   -152.1    -261.0     -9.3      275        --    15,323
 r03   ready inputs to load enables only    detailed place   +26.0     0.0        -9.3      87         --    15,668
 r04   r03 with scan chains and clock tree  clock tree       -319.6    -19.4      -279.9    not run    --    not kept
+r05   clock passes a to e                  clock tree       --        --         --        not run    --    not kept
+r06   gates in their regions, full pass    see r06 record   -84.3     -3.5       -144.4    0          see   see r06
 ===== ==================================== ================ ========= ========== ========= ========== ===== ===========
 
 Records: r01_first_synthesis.rst, r02_placement_ready_paths.rst,
-r03_placement_closed.rst, r04_clock_first_pass.rst. No run has reached routing, so there is no DRC count.
+r03_placement_closed.rst, r04_clock_first_pass.rst, r05_clock_passes.rst (with
+r06's clock tree and runs/r06_clock_report.txt) and r06_first_full_pass.rst.
+From r06 on, setup and hold are with the built tree (propagated clocks): the
+r06 row gives setup at SS at global route and hold at FF after repair, and
+its overflow is that of the global route that the stage keeps.
