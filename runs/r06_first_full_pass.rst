@@ -113,3 +113,57 @@ Filler placement then stopped (DPL-0050, no filler for the RVT implant)
 before the stage saved anything, so the routed result was lost. The stage now
 saves the routed database first and offers fillers of all three flavours; the
 fifth detailed route is the one that the final views come from.
+
+Sign-off
+--------
+
+The whole run (``signoff run signoff/samburu_rpe.toml -j 6 -D
+stage=5_1_renamed``, every check, both modes, every corner) read a copy of
+the globally routed database with the clashing net names renamed, since no
+detailed route had been saved. That global route came from the stage as it
+stood before the macro alignment was added; the netlist is the same as that
+of the later stages, which only move macros and vias and route. Its verdict
+lines:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    ERROR parasitics   0 of 1 items passed, 10 s
+    ERROR slack        0 of 1 items passed, 10 s
+    ERROR clocks       0 of 1 items passed, 10 s
+    ERROR electrical   0 of 1 items passed, 10 s
+    ERROR sdc          0 of 1 items passed, 10 s
+    ERROR constrained  0 of 1 items passed, 10 s
+    ERROR corners      5 of 6 items passed, 10 s
+    ERROR exceptions   0 of 1 items passed, 10 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 41 s
+    PASS  size         2 of 2 items passed, 46 s
+    ERROR drc          0 of 1 items passed, 48 s
+    ERROR lvs          0 of 1 items passed, 48 s
+    PASS  structure    7 of 7 items passed, 58 s
+    PASS  design       14 of 14 items passed, 77 s
+    PASS  grid         7 of 7 items passed, 90 s
+    PASS  bench        15 of 15 items passed, 134 s
+    PASS  macros       15 of 15 items passed, 159 s
+    PASS  crossings    6 of 6 items passed, 160 s
+    PASS  coverage     3 of 3 items passed, 201 s
+    PASS  equiv        6 of 6 items passed, 215 s
+    FAIL  routing      3 of 5 items passed, 247 s
+    ERROR power        0 of 1 items passed, 510 s
+    ERROR ir           0 of 1 items passed, 510 s
+    PASS  gatesim      22 of 22 items passed, 699 s
+    PASS  mutants      2 of 2 items passed, 890 s
+    PASS  rtl          6 of 6 items passed, 1070 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL samburu_rpe (not signed off): 16 passed; failed: routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, record; not applicable: frozen, antenna, levels, faults
+
+The failures are those of a database without detailed routes or GDS, and
+they stand in signoff/pending. Not yet run: the own checks on an extracted
+database (scripts/own_checks.sh), and the scan shift on the final netlist
+(it passes on the stitched netlist of 3_3).

@@ -66,8 +66,9 @@ macros to the tracks, keep the trunk rule to M6 and M7, and save the routed
 database before the fillers (runs/r06_first_full_pass.rst).
 
 The whole `signoff run` of the first full pass (every check, both modes,
-every corner) read the globally routed database, with `-D
-stage=5_1_global_route_copy`, since no detailed route had been saved yet.
+every corner) read a copy of the globally routed database with its
+clashing net names renamed (as `make stage-copy` now makes it), through `-D
+stage=`, since no detailed route had been saved yet.
 16 checks passed (lock, design, bench, coverage, mutants, gatesim, size,
 equiv, rtl, structure, crossings, placement, macros, grid, rebuilt, goals),
 antenna, frozen, levels and faults had nothing to judge, and routing,
