@@ -53,6 +53,23 @@ proc spread {names from to} {
     return $places
 }
 
+# The core's M5 straps (flow/pdn.tcl: a VDD and VSS pair of 0.12 um each, 0.072 apart,
+# every 5.4 um from 0.3 um past the core's west edge) run up to the notch's south face,
+# where the log port's M5 pins sit. A pin beside a strap left M5 spacing and short
+# markers that the router could not clear (r06), so a pin keeps 0.35 um from the pair.
+set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+proc clear_of_straps {x} {
+    set pitch 5.4
+    set from [expr {$::core_x0 + 0.3 - 0.35}]
+    set to [expr {$::core_x0 + 0.3 + 0.312 + 0.35}]
+    while {1} {
+        set phase [expr {fmod($x - $from, $pitch)}]
+        if {$phase < 0} { set phase [expr {$phase + $pitch}] }
+        if {$phase > $to - $from} { return $x }
+        set x [expr {$x + ($to - $from - $phase) + 0.048}]
+    }
+}
+
 # west edge
 # The target ports run from tgt0_ at the north to tgt3_ at the south in equal windows,
 # with tick_en in the gap between tgt1_ and tgt2_.
@@ -78,7 +95,7 @@ place_pin -pin_name core_clk -layer M4 \
     -location [list [expr {$notch_x - $pin_depth / 2}] [on_track [expr {$notch_y + 1.0}]]] \
     -pin_size [list $pin_depth $pin_width]
 place_pin -pin_name core_rst_n -layer M5 \
-    -location [list [on_track [expr {$notch_x + 1.0}]] [expr {$notch_y - $pin_depth / 2}]] \
+    -location [list [on_track [clear_of_straps [expr {$notch_x + 1.0}]]] [expr {$notch_y - $pin_depth / 2}]] \
     -pin_size [list $pin_width $pin_depth]
 
 set log_ports [ports_like log_*]
@@ -92,12 +109,12 @@ foreach name $west_face {
         -pin_size [list $pin_depth $pin_width]
     set y [expr {$y + 0.096}]
 }
-set x [expr {$notch_x + 2.0}]
+set x [clear_of_straps [expr {$notch_x + 2.0}]]
 foreach name $south_face {
     place_pin -pin_name $name -layer M5 \
         -location [list [on_track $x] [expr {$notch_y - $pin_depth / 2}]] \
         -pin_size [list $pin_width $pin_depth]
-    set x [expr {$x + 0.096}]
+    set x [clear_of_straps [expr {$x + 0.096}]]
 }
 
 # south edge

@@ -55,7 +55,14 @@ report_slacks "after setup repair"
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 report_slacks "scan_en free, before repair"
+# The platform bars every *xp* cell, the HB delay cells among them. One HB cell holds
+# as much as a string of small buffers, so they are freed for hold repair alone: the
+# first pass left 12,644 endpoints short after 13,341 buffers (r06).
+set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+puts "hold repair: [llength $delay_cells] delay cells freed"
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 15 -allow_setup_violations
+set_dont_use $delay_cells
 report_slacks "scan_en free, after repair"
 
 # back to the functional mode, with a last setup pass for what the hold buffers cost
