@@ -60,10 +60,14 @@ set_output_delay {*}$outside -min 0 $scan_core_outputs
 # APB, interrupt and scan chain 8
 set pclk_inputs [concat [get_ports -filter "direction == input" apb_*] [get_ports {scan_in[8]}]]
 set pclk_outputs [concat [get_ports -filter "direction == output" apb_*] [get_ports {irq scan_out[8]}]]
-set_input_delay -clock pclk -max 4000 $pclk_inputs
-set_input_delay -clock pclk -min 0 $pclk_inputs
-set_output_delay -clock pclk -max 4000 $pclk_outputs
-set_output_delay -clock pclk -min 0 $pclk_outputs
+# The budgets count from the mean arrival at the pclk registers, as on core_clk: from
+# the clock edge alone they came 114 ps short of the APB budget once the pclk net's
+# own delay was counted (r07 sign-off run, sdc check).
+set pclk_outside [at_mean_arrival pclk]
+set_input_delay {*}$pclk_outside -max 4000 $pclk_inputs
+set_input_delay {*}$pclk_outside -min 0 $pclk_inputs
+set_output_delay {*}$pclk_outside -max 4000 $pclk_outputs
+set_output_delay {*}$pclk_outside -min 0 $pclk_outputs
 
 # core_clk to pclk
 # Acknowledge, held read data and irq_core are captured in pclk behind rpe_sync or while

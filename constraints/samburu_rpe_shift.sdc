@@ -53,10 +53,14 @@ set_output_delay {*}$outside -min 0 $core_outputs
 # APB, interrupt and scan chain 8
 set pclk_inputs [concat [get_ports -filter "direction == input" apb_*] [get_ports {scan_in[8]}]]
 set pclk_outputs [concat [get_ports -filter "direction == output" apb_*] [get_ports {irq scan_out[8]}]]
-set_input_delay -clock pclk -max 4000 $pclk_inputs
-set_input_delay -clock pclk -min 0 $pclk_inputs
-set_output_delay -clock pclk -max 4000 $pclk_outputs
-set_output_delay -clock pclk -min 0 $pclk_outputs
+# The budgets count from the mean arrival at the pclk registers, as on core_clk: from
+# the clock edge alone they came 114 ps short of the APB budget once the pclk net's
+# own delay was counted (r07 sign-off run, sdc check).
+set pclk_outside [at_mean_arrival pclk]
+set_input_delay {*}$pclk_outside -max 4000 $pclk_inputs
+set_input_delay {*}$pclk_outside -min 0 $pclk_inputs
+set_output_delay {*}$pclk_outside -max 4000 $pclk_outputs
+set_output_delay {*}$pclk_outside -min 0 $pclk_outputs
 
 # scan_clk to pclk
 # The synchronizers stay off the chains and keep their functional crossing, bounded by
