@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 source flow/net_names.tcl
-open_stage 5_2_detail_route
+open_stage 5_3_eco
 
 if {![design_is_routed]} {
     error "the design has unrouted nets"
