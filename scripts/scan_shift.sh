@@ -42,13 +42,19 @@ if [ ! -s "$work/cells.v" ]; then
     mv "$work/cells.v.tmp" "$work/cells.v"
 fi
 
+# physical-only cells
+# The final netlist lists the fillers and taps, which have no pins and no model, so every
+# instance without a connection is left out of the simulation.
+sed -E '/^\s*[A-Za-z_][A-Za-z0-9_]*\s+[^ ]+\s*\(\);\s*$/d' "$netlist" > "$work/netlist.v"
+echo "physical-only instances left out: $(( $(wc -l < "$netlist") - $(wc -l < "$work/netlist.v") ))"
+
 # build
 start=$(date +%s)
 verilator --binary --timing -j "$threads" --top-module scan_shift_tb \
     -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
     --Mdir "$work/obj" -o scan_shift \
     "$work/cells.v" "$project/tests/scan/icg_model.v" "$project"/rtl/models/fakeram*.v \
-    "$netlist" "$project/tests/scan/scan_shift_tb.sv" > "$work/build.log" 2>&1 \
+    "$work/netlist.v" "$project/tests/scan/scan_shift_tb.sv" > "$work/build.log" 2>&1 \
     || { tail -n 40 "$work/build.log"; echo "SCAN SHIFT FAIL: the testbench did not build"; exit 1; }
 echo "build: $(( $(date +%s) - start )) s"
 
