@@ -1,19 +1,20 @@
 samburu-rpe design review
 =========================
 
-Before design work started, the plan was reviewed by engineers who had no part
-in it and had only the requirements and the plan. They worked concrete cases
+Before design work started, the plan was reviewed from the requirements and
+the plan alone, apart from its writing. The review worked concrete cases
 through it step by step (area and pin counts against the floorplan, timing
 budgets across boundaries and corners, the clock and power plans, and the
-hazards of the design), recomputed its budgets and reported only faults that
-they could show with a failing case. The plan was then fixed. Rows R1 to R12
-come from that review. Rows S1 to S5 come from a second pass over the fixed
-plan, which worked its queue freeing, resets, tick counting, issue order and
-divergence log through further cases. Rows F1 to F4 are faults that the
-testbenches and the first placement found in the RTL. A later change to the
-architecture gets the same review. Rows C1 to C5 come from the review of the
-clock structure after the clock passes of r05, by an engineer who had no part
-in it and had only the requirements and the changed clock section.
+hazards of the design), recomputed its budgets and kept only faults that a
+failing case could show. The plan was then fixed. Rows R1 to R12 come from
+that review. Rows S1 to S5 come from a second pass over the fixed plan, which
+worked its queue freeing, resets, tick counting, issue order and divergence
+log through further cases. Rows F1 to F4 are faults that the testbenches and
+the first placement found in the RTL. A later change to the architecture gets
+the same review. Rows C1 to C5 come from a review of the clock structure after
+the clock passes of r05, made from the requirements and the changed clock
+section alone. Rows P1 to P6 are faults of the physical plan and flow that the
+whole sign-off run of the routed design (r07) found.
 
 Bench runs are named by their +test name (Verification, Testbench runs, in
 samburu-rpe specification), unit testbenches and Murphi models by file name,
@@ -286,7 +287,7 @@ WINDOW_DEPTH 512.
      - Not fixed in the first full pass. Keeping each region's flops
        together (placement fences) before the tree is built is the fix to
        try next.
-     - clock report of r05 and r06
+     - clock reports of r05 to r08
      - Open: insertion and skew missed
    * - C3
      - serious
@@ -295,8 +296,8 @@ WINDOW_DEPTH 512.
        inside one cycle loses about 250 ps.
      - Hold repair at both corners after the tree, with scan_en free so that
        shift paths are repaired too.
-     - Timing repair stage and sign-off timing of r06
-     - Open until r06 is signed off
+     - Timing repair stage, and sign-off timing of r07 and r08
+     - Open: hold -68.7 ps at FF in the sign-off run of r08
    * - C4
      - moderate
      - An SRAM's clock is balanced to its region's median arrival, while the
@@ -314,6 +315,61 @@ WINDOW_DEPTH 512.
      - Text corrected from the measured figures.
      - r05, r06
      - Fixed
+   * - P1
+     - moderate
+     - The plan routes the trunk on M6 and M7 at double width. The kit's
+       deck forbids a width that is an even multiple of the minimum on those
+       layers (M6.W.3, M7.W.3), which every jog of a double-width wire breaks:
+       10 markers in the 180 windows that the r07 run read.
+     - The trunk keeps double spacing and takes three times the minimum
+       width, an odd multiple and more than the plan's double width; the ECO
+       stage reroutes its nets.
+     - drc of the whole sign-off run, r07 and r08
+     - Fixed: drc passes in r08
+   * - P2
+     - moderate
+     - The clock stages build trees under core_clk only. pclk's port drives
+       its 94 registers on one net: 306 ps of slew at TT against 60, and the
+       tree check fails.
+     - The ECO stage builds a pclk tree of the leaf buffer; the clock stage
+       is where it belongs in the next full pass.
+     - clocks and electrical of the whole sign-off run, r07 and r08
+     - Fixed by the ECO stage: the tree check passes in r08; the clock stage still builds none
+   * - P3
+     - moderate
+     - scan_en is held constant in the functional mode, so no repair sized
+       its net, and it reaches the clock gates' and flops' SE pins with 0.51
+       ns of slew against 0.32.
+     - The ECO stage repairs slew and capacitance with scan_en free.
+     - electrical of the whole sign-off run, r07 and r08
+     - Open: the repair was judged on placement estimates, and the fetch gate's SE pins read 0.38 ns in r08
+   * - P4
+     - minor
+     - 57 port groups meet logic with no buffer between (ready and valid
+       gating, the log data's first gates).
+     - The ECO stage puts a BUFx4f at each port that meets anything other
+       than a buffer, an inverter or a register.
+     - electrical of the whole sign-off run, r07 and r08
+     - Fixed but for pclk_rst_n, which the stage's test passed over (r08)
+   * - P5
+     - minor
+     - The APB, irq and chain 8 budgets counted from the pclk edge, not from
+       the mean arrival at the pclk registers, 114 ps short of the budget.
+     - Both SDCs count them from the mean arrival, as core_clk's.
+     - sdc of the whole sign-off run, r07 and r08
+     - Fixed: sdc passes in r08
+   * - P6
+     - serious
+     - Hold repair put HB4 cells on segments that a setup-critical path
+       shares with a short one; each costs 95 to 146 ps at SS, and extracted
+       setup came out at -114.3 ps where placement estimates gave +5.9 ps.
+       Target-port inputs captured by late leaf buffers stayed up to 114 ps
+       short of hold with over 400 ps of setup slack.
+     - The ECO stage repairs setup first on the extracted parasitics, then
+       hold, then puts delay chains where the repair stopped and setup slack
+       allows. The cause, the skew of C2, stays.
+     - slack of the whole sign-off run, r07 and r08
+     - Open: setup -54.7 ps and hold -68.7 ps at FF in r08; repair_timing failed on the extracted routed database in four tries (r08)
 
 The review also checked these without finding a fault: the 30% notch and the
 macro area, pin counts against edge lengths, the enable hop to the regional

@@ -20,11 +20,17 @@ r03   ready inputs to load enables only    detailed place   +26.0     0.0       
 r04   r03 with scan chains and clock tree  clock tree       -319.6    -19.4      -279.9    not run    --    not kept
 r05   clock passes a to e                  clock tree       --        --         --        not run    --    not kept
 r06   gates in their regions, full pass    see r06 record   -84.3     -3.5       -144.4    0          see   see r06
+r07   r06 rebuilt, pins off the straps,    GDS, sign-off    -114.3    -4.8       -72.2     0          3     17,195
+      HB delay cells for hold
+r08   r07 with the ECO stage               GDS, sign-off    -54.7     -3.0       -68.7     0          0     17,279
 ===== ==================================== ================ ========= ========== ========= ========== ===== ===========
 
 Records: r01_first_synthesis.rst, r02_placement_ready_paths.rst,
 r03_placement_closed.rst, r04_clock_first_pass.rst, r05_clock_passes.rst (with
-r06's clock tree and runs/r06_clock_report.txt) and r06_first_full_pass.rst.
+r06's clock tree and runs/r06_clock_report.txt), r06_first_full_pass.rst,
+r07_routed_pass.rst (with r07_clock_report.txt) and r08_eco.rst.
 From r06 on, setup and hold are with the built tree (propagated clocks): the
 r06 row gives setup at SS at global route and hold at FF after repair, and
-its overflow is that of the global route that the stage keeps.
+its overflow is that of the global route that the stage keeps. From r07 on,
+setup and hold are the sign-off run's on the extracted database (hold at FF),
+DRC is the detailed router's marker count, and area is sign-off's cell area.

@@ -9,20 +9,22 @@ software to read over APB. It is one flat ASAP7 block with 17 SRAM macros, an
 L-shaped outline around the neighbouring DDR5 controller, and six regional
 clock gates, built for 800 MHz at the slow corner.
 
-![Placed layout, flops coloured by unit](runs/r03_placement.png)
+![Routed layout, flops coloured by unit](runs/r08_eco_routed.png)
 
-The picture shows the placed design: port 0 to port 3 in red, orange, green
-and blue, the scoreboard in purple, log fetch in brown, the divergence log and
-registers in pink, other cells in grey and the 17 macros as frames.
+The picture shows the routed design of r08: port 0 to port 3 in red, orange,
+green and blue, the scoreboard in purple, log fetch in brown, the divergence
+log and registers in pink, other cells in grey and the 17 macros as frames.
 
 ## Status
 
-The design is **not signed off**. This is the first full pass: the RTL is
-frozen, the clock trunk and leaf trees are built, timing is repaired at both
-corners and the design is routed globally without overflow. Detailed
-routing, GDS and the whole sign-off run are described under Routing and
-sign-off below. What is met and what is open is in the table, and every miss
-of the sign-off command stands in signoff/pending.
+The design is **not signed off**. It is routed to GDS with no routing
+marker, and a whole `signoff run` (every check, both modes, every corner)
+has been made on it. Slack, clocks, electrical and IR drop are open, as are
+the project's own insertion, skew and trunk-spread targets. Each miss stands
+in signoff/pending with its figure and cause. The figures below are from the
+r08 run (flow of commit 28c3096 to the detailed route, the ECO stage and the
+final views of commit e76a0e5, the SDC of commit bff400b) unless a row says
+otherwise.
 
 ### RTL freeze
 
@@ -45,70 +47,87 @@ the outline.
 ### Clock
 
 The trunk runs from the core_clk pin at the inner corner along both legs to
-the six regional gates and the free-running branch, in SLVT BUFx16f stages,
-and lands at 141 to 149 ps with a spread of 7.7 ps (met). Below the gates the
-leaf trees are balanced to a common median of about 445 ps, but each spreads
-by 68 to 150 ps inside itself, because the placer spreads every region's flops
-over most of the L, so insertion (573 ps) and skew (186 ps) are missed
-(runs/r05_clock_passes.rst, design review rows C1 to C4). The fix to try next
-is to keep each region's flops together before the tree is built.
+the six regional gates and the free-running branch, in SLVT BUFx16f stages.
+Extracted, it reaches the gates in 115.9 to 145.0 ps, within 160 ps, but
+their spread is 29.1 ps against 25: it was balanced on wire estimates at
+double width (6.9 ps at r07) and is routed at three times the minimum width,
+since the kit's deck forbids a width that is an even multiple of the minimum
+on M6 and M7 (design review P1). Below the gates, each leaf tree spreads by
+26 to 97 ps, because the placer spreads every region's flops over most of the
+L, so insertion (505.6 ps) and skew (176.2 ps) are missed (runs/r08_eco.rst,
+design review C2). The fix to try next is to keep each region's flops
+together before the tree is built. pclk's tree is built by the ECO stage.
 
 ### Routing and sign-off
 
-Timing repair met setup at SS (+7.8 ps with placement parasitics) but left
-hold at -144 ps at FF after 13,341 hold buffers, a consequence of the skew.
-Global routing has no overflow once M6 and M7 keep no reserve over the SRAMs.
-The first detailed routes stopped on SRAM pins that the row grid had put off
-their M4 tracks, and then stalled on the trunk rule's wide wires on M2 to M5;
-the fourth reached 2 markers (M5 at two log_rdata pins beside a VDD strap on
-the notch face) but was lost at filler placement. The stages now align the
-macros to the tracks, keep the trunk rule to M6 and M7, and save the routed
-database before the fillers (runs/r06_first_full_pass.rst).
+`make route` runs timing repair at both corners, global routing, detailed
+routing, an ECO stage, the final views and the GDS. The repair meets setup
+on placement estimates and leaves hold at -121.5 ps at FF after 11,185 hold
+buffers (HB delay cells included), a consequence of the skew. Global routing
+has no overflow, and the detailed route of r07 left 3 markers on one trunk
+net. The ECO stage (flow/eco.tcl) then builds the pclk tree, repairs the
+scan_en net, buffers the ports that met logic directly, gives the trunk its
+odd width and routes the design again: 0 markers.
 
-The whole `signoff run` of the first full pass (every check, both modes,
-every corner) read a copy of the globally routed database with its
-clashing net names renamed (as `make stage-copy` now makes it), through `-D
-stage=`, since no detailed route had been saved yet.
-16 checks passed (lock, design, bench, coverage, mutants, gatesim, size,
-equiv, rtl, structure, crossings, placement, macros, grid, rebuilt, goals),
-antenna, frozen, levels and faults had nothing to judge, and routing,
-parasitics, slack, clocks, electrical, sdc, constrained, exceptions, corners,
-power, ir, drc, lvs and record failed because there were no detailed routes
-or GDS yet. Each stands in signoff/pending with its reason, as do the missed
-clock targets, which the command does not measure.
+The whole sign-off run of r08 passes 16 checks (lock, rebuilt, size,
+design, structure, bench, crossings, equiv, coverage, placement, gatesim,
+grid, mutants, macros, rtl, goals), finds nothing to judge in 4, and passes
+routing, drc, lvs, parasitics, corners, power, exceptions, constrained and
+sdc on the design. It misses:
 
-The CI run (`.ci/run` in a clean clone with an empty HOME) passed at commit
-5400afd in 44 minutes, above the 20-minute aim; global placement is most of
-it.
+- slack: setup -54.7 ps at SS, hold -68.7 ps at FF (623 endpoints), -26.8
+  ps at SS. Post-route repair_timing was tried four ways on the extracted
+  database and failed each time (runs/r08_eco.rst).
+- clocks: port-register arrivals up to 81.1 ps from the mean against 62.5,
+  and one register clock pin at 206 ps of slew against 60 at TT.
+- electrical: 57 pins over 0.32 ns of slew at SS (0.38 ns at the fetch
+  gate's SE pin), and pclk_rst_n meets logic without a buffer.
+- ir: 3.50% on VDD and 3.13% on VSS against 2.5%; the grid needs more metal
+  on M7 to M9.
+
+The own checks (scripts/own_checks.sh) on the r08 database: floorplan rules
+hold, utilization of the L 59.5%, SLVT 7.8% of cells, no control output
+unknown after reset, and every scan chain shifts on the final netlist (after
+commit 9c20b78, which leaves out its fillers and taps).
+
+The CI run (`.ci/run` in a clean clone with an empty HOME) of commit e76a0e5
+took 31 minutes and failed once in the sign-off command's mutant check,
+which stopped with FileNotFoundError on its own proofs/proof.json; the same
+check passed when `make signoff-ci` was run again in that clone. CI passed
+at commit 5400afd in 44 minutes.
 
 ## Targets and results
 
-Figures name their run: r03 is the CI run of commit 6783eb0, r06 the first
-full pass (clock tree of commit 93f33cc, repair and routing of commit
-5400afd), and "sign-off r06" the whole `signoff run` of that pass. Clock
+Figures name their run: r03 is the CI run of commit 6783eb0, r07 the rebuilt
+full pass of commit 28c3096 (runs/r07_routed_pass.rst), and r08 that route
+through the ECO stage with its whole sign-off run (runs/r08_eco.rst). Clock
 figures are at SS from scripts/clock_report.tcl.
 
 | Target | Specification | Result | From | Status |
 |---|---|---|---|---|
-| Setup at SS, func | slack not negative | +7.8 ps after repair (placement parasitics), -84.3 ps at global route | r06 | open |
-| Hold at FF and SS | slack not negative | -144.4 ps at FF, -112.0 ps at SS after 13,341 hold buffers | r06 | open |
-| Trunk delay to each regional gate | at most 160 ps | 141.2 to 148.9 ps | r06 clock | met |
-| Spread of the trunk delays | at most 25 ps | 7.7 ps | r06 clock | met |
-| Insertion delay | at most 350 ps | 572.6 ps | r06 clock | missed |
-| Skew over flop and SRAM clock pins | at most 80 ps | 185.9 ps | r06 clock | missed |
-| core_clk flops behind a regional gate | at least 90% | 98.96% (19,709 of 19,917) | r06 clock | met |
-| SLVT share | at most 32% of cells | 13.1% of the synthesized netlist | r03 | met at synthesis |
-| Starting utilization of the L | 53% | 53.1% from the netlist, 56.5% placed | r03 | met |
-| Static IR drop | at most 2.5% per rail | not measured (needs the routed database) | | open |
-| Global route overflow | none | 0 | r06 | met |
-| Detailed routing | no marker, no open | 2 markers after 16 rounds on the fourth route (M5, log_rdata[118] and [119] beside a VDD strap), not saved | r06 | open |
-| GDS with the platform's layer map | streamed, cells as instances | stage written (make gds), not yet run on a saved route | | open |
-| Replay throughput, workload run | at least 0.99 log words a cycle | 1.000 | sign-off r06 (bench, goals) | met |
-| Size | ceiling 100,000 cells | 106,486 synthesized, 96,618 without buffers and ties; sign-off size passes | sign-off r06 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | CI | met |
+| Setup at SS, func | slack not negative | -54.7 ps, 113 endpoints | sign-off r08 | open |
+| Hold at every corner | slack not negative | -68.7 ps at FF (623 endpoints), -44.8 at TT, -26.8 at SS | sign-off r08 | open |
+| Trunk delay to each regional gate | at most 160 ps | 115.9 to 145.0 ps, extracted | r08 | met |
+| Spread of the trunk delays | at most 25 ps | 29.1 ps extracted (6.9 ps at r07 with placement parasitics) | r08 | missed |
+| Insertion delay | at most 350 ps | 505.6 ps extracted | r08 | missed |
+| Skew over flop and SRAM clock pins | at most 80 ps | 176.2 ps extracted | r08 | missed |
+| core_clk flops behind a regional gate | at least 90% | 98.96% (19,709 of 19,917) | r08 | met |
+| SLVT share | at most 32% of cells | 7.8% of 127,363 cells | r08 | met |
+| Utilization of the L | 53% to start | 53.1% from the netlist; 59.5% routed | r03, r08 | met |
+| Static IR drop | at most 2.5% per rail | 3.50% VDD, 3.13% VSS | sign-off r08 | open |
+| Global route overflow | none | 0 | r08 | met |
+| Detailed routing | no marker | 0 markers; sign-off routing passes | r08 | met |
+| DRC, LVS | no class of error beyond a stock block's | drc and lvs pass | sign-off r08 | met |
+| GDS with the platform's layer map | streamed, cells as instances | streamed, no orphan cells | r08 | met |
+| Clock trees, slews and port skew | sign-off clocks | pclk tree built; port registers up to 81.1 ps from the mean against 62.5 | sign-off r08 | open |
+| Slew, capacitance, port buffers | sign-off electrical | 57 pins over 0.32 ns at SS; pclk_rst_n unbuffered | sign-off r08 | open |
+| Replay throughput, workload run | at least 0.99 log words a cycle | 1.000 | sign-off r08 (bench, goals) | met |
+| Size | ceiling 100,000 cells | 106,469 synthesized; sign-off size passes | sign-off r08 | met |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 (3 and 2 survivors listed) | sign-off r08 | met |
 | Coverage | 90% of lines and branches | 99.2% of lines, 98.1% of branches | CI | met |
-| Clock-domain crossings | every crossing listed with its scheme | 6 of 6 | sign-off r06 | met |
-| Equivalence with the synthesized netlist | proved | 6 of 6, and rtl 6 of 6 | sign-off r06 | met |
+| Clock-domain crossings | every crossing listed with its scheme | 6 of 6 | sign-off r08 | met |
+| Equivalence with the synthesized netlist | proved | 6 of 6, and rtl 6 of 6 | sign-off r08 | met |
+| Scan shift through every chain | every chain | 9 of 9 on the final netlist | r08 own checks | met |
 
 The table of runs is runs/runs.rst.
 
@@ -133,7 +152,7 @@ placed database and the floorplan rule check. Other targets:
 | `make check-floorplan`, `make early` | floorplan rules and early sign-off on the placed database |
 | `make scan-stitch`, `make scan-shift` | scan chains by placement, and a shift through all nine |
 | `make clock-trunk`, `make clock-tree`, `make clock-report` | trunk, leaf trees, and the clock figures against their targets |
-| `make route` | timing repair at both corners, global and detailed routing, final database and GDS |
+| `make route` | timing repair at both corners, global and detailed routing, the ECO stage, final database and GDS |
 | `make handoff` | GDS, abstract LEF, netlist, SPEF, SDC of both modes and a Liberty model a corner |
 | `make signoff` | everything from the sources, then `signoff run` with every check and the own checks (scripts/own_checks.sh) |
 | `make bumps` | renews the IR-drop feed points in signoff/samburu_rpe.bumps.toml from the grid |
