@@ -23,8 +23,11 @@ help:
 	@echo "make signoff   everything from the sources to GDS, the whole sign-off run and the own checks"
 
 # sign-off groups that need only the sources
+# One core: at six, the command's mutant check stopped once with FileNotFoundError on its
+# own proofs/proof.json (CI of e76a0e5), which parallel proofs sharing that file would
+# explain. At one core it took 17 minutes, less than the flow beside it.
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff_ci
+	signoff run $(SIGNOFF_CONFIG) -j 1 --only lock,design,bench,mutants,coverage --out build/signoff_ci
 
 sim:
 	bash tb/run.sh

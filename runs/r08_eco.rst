@@ -119,4 +119,24 @@ unknown after reset. Their scan shift first failed to build, because the
 final netlist lists 863,575 fillers and taps that have no model; with those
 left out (commit 9c20b78) all nine chains shift correctly.
 
+Hold chains, started
+--------------------
+
+flow/eco_hold.tcl is the next stage, not yet part of ``make route``: on the
+ECO stage's route it extracts, puts HB4 delay chains on the hold endpoints
+whose setup slack allows them, buffers pclk_rst_n and routes again. Its first
+run (logs/5_4_hold.log, 8 threads) read, before routing again:
+
+::
+
+    ECO route, extracted, scan_en free slow  setup WNS    -61.2 TNS    -3713.1  hold WNS    -21.2 TNS    -1431.7 ps
+    ECO route, extracted, scan_en free fast  setup WNS    208.2 TNS        0.0  hold WNS    -65.3 TNS   -10606.9 ps
+    eco: 587 short endpoints, 573 delay chains of 673 cells, 14 left for want of setup slack
+    after the chains, new nets estimated slow  setup WNS    -61.2 TNS    -3713.1  hold WNS     -0.8 TNS       -3.6 ps
+    after the chains, new nets estimated fast  setup WNS    208.2 TNS        0.0  hold WNS    -17.4 TNS     -134.5 ps
+
+The new nets had placement estimates there. The run was stopped in its
+detailed route's first round to give the cores to a CI run, so the stage has
+no routed figure and no sign-off run.
+
 .. image:: r08_eco_routed.png

@@ -92,9 +92,14 @@ commit 9c20b78, which leaves out its fillers and taps).
 
 The CI run (`.ci/run` in a clean clone with an empty HOME) of commit e76a0e5
 took 31 minutes and failed once in the sign-off command's mutant check,
-which stopped with FileNotFoundError on its own proofs/proof.json; the same
-check passed when `make signoff-ci` was run again in that clone. CI passed
-at commit 5400afd in 44 minutes.
+which stopped with FileNotFoundError on its own proofs/proof.json. The same
+check passed when run again in that clone, at six cores and at one, so CI
+now runs the source checks at one core (17 minutes for the mutants, beside
+the flow's placement).
+
+The next stage, flow/eco_hold.tcl (delay chains on the hold endpoints,
+judged on the extracted route), is written and was started, but is not yet in
+`make route` and has no routed figure (runs/r08_eco.rst).
 
 ## Targets and results
 
