@@ -816,8 +816,12 @@ Every clock cell (trunk, gates, their drivers and the leaf trees) is SLVT,
 and the gates are resized from the netlist's ICGx1 to ICGx3, with the same
 function and pins. These are about 1,000 of the design's cells.
 
-The trunk nets are routed on M6 and M7 with double width and double spacing.
-The spacing isolates them from signal coupling without shield wires. The
+The trunk nets are routed on M6 and M7 with double spacing and three times
+the minimum width. The plan's double width is an even multiple of the
+minimum, which the kit's deck forbids on those layers (M6.W.3 and M7.W.3), so
+the detailed route's double-width trunk is given the wider rule and routed
+again by the ECO stage. The spacing isolates the trunk from signal coupling
+without shield wires. The
 comparison in Clock Tree Routing and Coupling Avoidance (Summary of the
 Methods) rates isolation good for coupling and moderate for routability, and
 shields poor for routability. On a trunk of a few nets the routing cost is
