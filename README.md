@@ -95,7 +95,9 @@ took 31 minutes and failed once in the sign-off command's mutant check,
 which stopped with FileNotFoundError on its own proofs/proof.json. The same
 check passed when run again in that clone, at six cores and at one, so CI
 now runs the source checks at one core (17 minutes for the mutants, beside
-the flow's placement).
+the flow's placement). CI then passed at commit 851525a (six cores, 30
+minutes) and at commit de18826 (one core, 33 minutes), above the 20-minute
+aim; global placement is most of it.
 
 The next stage, flow/eco_hold.tcl (delay chains on the hold endpoints,
 judged on the extracted route), is written and was started, but is not yet in
