@@ -10,11 +10,19 @@ which face the prototyping interconnect. Software reaches it over APB on the
 south edge. The ports, registers and log format are given in samburu-rpe
 interface, and the floorplan and budgets in samburu-rpe specification.
 
-The block is not signed off yet. Measured figures come from the routed run
-r08 and stand in one table (Figures), each with its run, so that the release
-run can replace them. Coordinates are in micrometres, with the block
-unrotated and the origin at the south-west corner of the die. They were read
-from the r08 database.
+The block is not signed off. The latest full run, r11 (``make signoff`` of
+commit 2058962), ended with SIGNOFF FAIL on setup, hold, insertion, skew,
+slew and four router markers at the notch corner (run record r11: release
+run). The flow has not changed since, and the release run r12 repeats it on
+commit 2af7901. Every measured figure below names its run. A figure that only
+r08 measured, on a clock tree, placement or grid that have changed since, is
+not carried over. It stands as a marker ``[r12: ...]`` that names the report
+of the release run that will give it.
+
+Places and sizes that name no run follow from the committed floorplan, macro,
+pin and grid scripts, and hold for r11 and r12 alike. Coordinates are in
+micrometres, with the block unrotated and the origin at the south-west corner
+of the die.
 
 Placement beside the controller
 -------------------------------
@@ -25,18 +33,20 @@ box at (278, 320). The notch is therefore 139.004 x 192.020 um, a little more
 than the planned 139 x 192 um, because its faces sit on the site and row
 grids.
 
-The notch holds no cell, signal wire or supply strap of the block. A
-placement blockage covers it, and routing obstructions on every layer start
-0.1 um inside its faces. The pins and row rails of the block reach the faces,
-and the ends of the M5 straps below the notch reach up to 0.023 um past its
-south face, so the controller must keep the spacing of each layer from them.
+A placement blockage covers the notch, so it holds no cell of the block. The
+routing obstructions on every layer start 0.1 um inside its faces, which
+keeps the row rails along the notch and the pins against it whole. Wires and
+supply shapes of the block can therefore reach up to 0.1 um past the faces.
+In r11 the router left four spacing markers against the
+obstruction at the inner corner (139.0, 128.1), on the nets of log_araddr[7]
+and of a log_rdata port buffer. The controller must keep its own shapes out
+of that 0.1 um strip along both faces and hold the spacing of each layer
+beyond it.
 
-Note that the abstract of r08 obstructs the whole 278 x 320 um box on every
-layer, the notch included, because it was written with
-``write_abstract_lef -bloat_occupied_layers``. A chip placer will not let the
-controller overlap the block with that view. Until the hand-off writes the
-obstructions over the L only, the notch must be cut out of the abstract's
-obstructions before the controller is placed.
+The abstract obstructs every layer from M1 to M9 over the L, so the chip
+routes nothing over the block, and it leaves the notch open. Its obstructions
+end exactly on the faces and do not show the 0.1 um strip. r11 built the
+abstract and read it back with no obstruction or pin in the notch.
 
 Pins
 ----
@@ -54,11 +64,12 @@ Notch, west face   x = 138.996  M4     core_clk and 151 log pins         y 128.9
                                                                          144.396
 Notch, south face  y = 127.980  M5     core_rst_n and 152 log pins       x 139.980 to
                                                                          159.468
-South edge         y = 0        M5     APB, irq, pclk, pclk_rst_n and    x 248.892 to
-                                       the scan ports, 104               273.612
+South edge         y = 0        M5     pclk, pclk_rst_n, APB, irq and    x 230.652 to
+                                       the scan ports, 104               275.148
 ================== ============ ====== ================================= ==================
 
-On the west edge the pins of a target port are 0.144 um apart.
+On the west edge the pins of a target port are 0.144 um apart, in name order
+from the north (``tgtN_araddr[0]``) to the south (``tgtN_wvalid``).
 
 ============== ======= ====================
 Pins           Count   Span of centres (y)
@@ -90,11 +101,18 @@ log_rresp[0] and [1]        south        M5     (159.276, 127.884)   (159.372, 1
 log_rvalid                  south        M5     (159.468, 127.884)
 =========================== ============ ====== ==================== ====================
 
-On the south face the pins step over the M5 supply strap pairs, which
-leaves gaps of about 1.1 um after log_rdata[113], [159], [205] and [251].
-The abstract gives the exact shape of each pin. The controller's log-read
-pins should face these two spans, which reach about 16 um up the west face and
-20 um along the south face from the inner corner, where core_clk enters.
+On the south face the pins step over the M5 supply strap pairs, which leaves
+gaps of about 1.1 um after log_rdata[113], [159], [205] and [251]. The
+controller's log-read pins should face these two spans, which reach about
+16 um up the west face and 20 um along the south face from the inner corner,
+where core_clk enters. The abstract gives the exact shape of each pin.
+
+The south-edge pins are 0.432 um apart. From west to east they are pclk,
+pclk_rst_n, the ``apb_`` pins in name order, irq, scan_en, scan_mode,
+scan_in[0] to [8] and scan_out[0] to [8]. They start 2 um east of the last
+SRAM on the south edge, port 2's side queue, which ends at x = 227.816. Up to
+r08 the divergence log stood east of that queue, and the same pins spanned
+x 248.892 to 273.612 at 0.24 um.
 
 Clocks
 ------
@@ -117,54 +135,95 @@ interconnect must run its side of the four target ports on core_clk as well.
 The crossings between core_clk and pclk are all inside the block.
 
 The port budgets count from the mean clock arrival at the registers of the
-block, measured from the core_clk pin. The controller and the interconnect must
-therefore clock their port flops at that mean, which Figures gives at each
-corner. A neighbour whose flops are clocked earlier than the mean gains the
-difference on its paths into the block and loses it on its paths out. For
-example, if the controller clocks its log-port flops 50 ps before the mean, it
-may take 550 ps to drive log_rdata but must capture log_araddr within 450 ps.
-A chip-level timing run that reads the Liberty model sees the insertion in the
-clock-tree arcs of core_clk.
+block, measured from the core_clk pin. More exactly, the SDC takes the
+register nearest that mean and counts from its late arrival on setup paths
+and from its early arrival on hold paths. The hand-off SDC of each mode and
+corner states the mean and those two arrivals in its header. The controller
+and the interconnect should clock their port flops at the mean. A neighbour
+whose flops are clocked earlier than the mean gains the difference on its
+paths into the block and loses it on its paths out. For example, if the
+controller clocks its log-port flops 50 ps before the mean, it may take
+550 ps to drive log_rdata but must capture log_araddr within 450 ps.
+
+A chip-level timing run that reads the Liberty model sees the insertion in
+the clock-tree arcs of core_clk. write_timing_model leaves the derates out of
+those arcs, so the model sets them to the block's derated latency, the
+earliest early arrival and the latest late arrival at a flop or SRAM clock
+pin. The arcs and the mean arrivals at each corner are in Figures.
 
 The specification's insertion target is at most 350 ps, with at most 80 ps of
-skew. r08 misses both, because each leaf tree spans most of the L, so the
-neighbours should balance to the mean of the release run rather than to
-350 ps.
+skew. r11 missed both (443.5 ps and 96.3 ps), so the neighbours should balance
+to the mean of the release run rather than to 350 ps.
 
 Port budgets
 ------------
 
 Each budget is the share of its clock period that the path outside the block
 may use, for inputs and outputs alike. It is the input and output delay of
-the SDC, counted from the mean clock arrival at the registers of the block.
-The rest of the period, less 35 ps of setup uncertainty, is left inside.
+the SDC, counted from the reference register's arrival as described under
+Clocks. The rest of the period, less 35 ps of setup uncertainty, is left
+inside.
 
-=============================== ========= ========= ============= ================
-Ports                           Clock     Period    Outside the   Inside the block
-                                                    block
-=============================== ========= ========= ============= ================
-``log_``                        core_clk  1,250 ps  500 ps        715 ps
-``tgt0_`` to ``tgt3_``,         core_clk  1,250 ps  625 ps        590 ps
-tick_en
-scan_in and scan_out 0 to 7     core_clk  1,250 ps  625 ps        590 ps
-(func)
-``apb_``, irq, scan_in[8],      pclk      10 ns     4.0 ns        5,965 ps
-scan_out[8]
-Every port (shift)              scan_clk  10 ns     4.0 ns        5,965 ps
-=============================== ========= ========= ============= ================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 13 16 16
 
-The minimum input and output delays are 0. The block meets hold with inputs
-that change right at the mean arrival and holds its outputs until then, and
-each neighbour meets hold on its side of the pins. r08 is short of
-hold on target-port inputs at FF (Figures), so until that closes the
-interconnect's outputs must not change earlier than that shortfall after the
-mean arrival at FF.
+   * - Ports
+     - Clock
+     - Period
+     - Outside the block
+     - Inside the block
+   * - ``log_``
+     - core_clk
+     - 1,250 ps
+     - 500 ps
+     - 715 ps
+   * - ``tgt0_`` to ``tgt3_``, tick_en
+     - core_clk
+     - 1,250 ps
+     - 625 ps
+     - 590 ps
+   * - scan_in and scan_out 0 to 7 (func)
+     - core_clk
+     - 1,250 ps
+     - 625 ps
+     - 590 ps
+   * - ``apb_``, irq, scan_in[8], scan_out[8] (both modes)
+     - pclk
+     - 10 ns
+     - 4.0 ns
+     - 5,965 ps
+   * - ``log_``, ``tgt0_`` to ``tgt3_``, tick_en, scan_in and scan_out 0 to 7
+       (shift)
+     - scan_clk
+     - 10 ns
+     - 4.0 ns
+     - 5,965 ps
+
+The minimum input and output delays are 0, so the block must meet hold with
+inputs that change right at the reference register's early arrival and must
+hold its outputs until then. Each neighbour meets hold on its side of the
+pins. The SDC drives every input from a BUFx4_ASAP7_75t_R and loads every output with
+4 fF, for neighbouring logic a few tens of microns beyond the edge.
+
+r11's worst hold path at FF (-10.5 ps) lies inside the block, from port 0's
+write-data queue tail into fetch. The hold slack from the port inputs at FF
+is [r12: worst hold from the target-port and log-port inputs at FF,
+target_input_hold and log_input_hold in
+build/flow/reports/handoff_block_func_fast.txt]. Where it is negative, the
+neighbour's outputs must not change earlier than that shortfall after the
+early arrival at FF.
+
+core_rst_n and pclk_rst_n have no budget. Every path from a reset pin is held
+within one core_clk period (1,250 ps, clock latency ignored), which keeps the
+skew between the first synchronizer stages small, and has no hold check.
+scan_en and scan_mode are constant in each mode and are not timed.
 
 Resets
 ------
 
-Both resets are asserted asynchronously and released inside the block on
-the clock they reset, through two flops for the port gating and two more for the
+Both resets are asserted asynchronously and released inside the block on the
+clock they reset, through two flops for the port gating and two more for the
 logic. The chip does not need to synchronize them. Each must be held low over
 at least four rising edges of its clock, with the clock running.
 
@@ -232,144 +291,234 @@ constraints cover.
 Chain     Clock      Contents
 ========= ========== ==========================================================
 0 to 7    scan_clk   core_clk flops, filled region by region (port 0 to port
-                     3, scoreboard, fetch, free-running)
-8         pclk       APB side of the bridge
+                     3, scoreboard, fetch, free-running), 2,488 or 2,489 each
+                     (r08)
+8         pclk       APB side of the bridge, 82 flops (r08)
 ========= ========== ==========================================================
 
-Figures gives the length of each chain. The chains are made of SDFHx1 flops,
+The chain lengths follow from the flop count, and the RTL, synthesis and scan
+stages have not changed since r08. The chains are made of SDFHx1 flops,
 which have only a QN output, so each stage inverts and a chain of odd length
 returns its input inverted. The flops of the synchronizers stay off the
-chains. At 100 MHz a load of the longest chain takes about 25 us (r08). The
-shift simulation drives scan_in and samples scan_out on the falling edge of
-the shift clock, and the shift SDC gives every port 4.0 ns of the 10 ns
-period, counted from the mean arrival of scan_clk.
+chains. At 100 MHz a load of the longest chain takes about 25 us. The shift
+simulation drives scan_in and samples scan_out on the falling edge of the
+shift clock.
 
 Supplies and IR drop
 --------------------
 
 The supplies are VDD and VSS, at 0.70 V typical and 0.63 V at the slow
-corner. The supply pins of the block are its M9 straps, where the chip's
-grid lands.
+corner. Rails on M1 and M2 follow the rows over the L, straps on M5 and M6
+cover it, and a mesh of M7, M8 and M9 straps brings the current down from the
+M9 straps, which are the supply pins of the block.
 
-====== ====== ======== ======= ============================== ==================
-Pin    Layer  Straps   Width   Centres                        Extent in y
-====== ====== ======== ======= ============================== ==================
-VDD    M9     11       1.6 um  x = 12.68 + 25.2 k, k = 0..10  1.071 to 318.879
-                                                              for x below 137,
-                                                              1.071 to 127.080
-                                                              above
-VSS    M9     11       1.6 um  x = 7.08 + 25.2 k, k = 0..10   as VDD
-====== ====== ======== ======= ============================== ==================
+===== ============ ========== =========== =====================================
+Layer Direction    Width (um) Pitch (um)  Position
+===== ============ ========== =========== =====================================
+M1    horizontal   0.018      0.54        on the cell rails
+M2    horizontal   0.018      0.54        on the cell rails
+M5    vertical     0.12       5.4         a VDD and VSS pair 0.072 um apart
+M6    horizontal   0.288      5.4         a VDD and VSS pair 0.096 um apart
+M7    vertical     0.544      12.6        VDD and VSS 6.3 um apart
+M8    horizontal   2.0        12.6        VDD 2.8 um above and VSS 2.8 um
+                                          below each multiple of 12.6 um
+M9    vertical     2.0        25.2        VSS at x = 7.08 + 25.2 k and VDD
+                                          at x = 12.68 + 25.2 k, k = 0 to 10
+===== ============ ========== =========== =====================================
 
-The straps of each rail repeat every 25.2 um, and a VSS strap stands 5.6 um
-west of each VDD strap (4.0 um between their edges). The straps from x = 137
-east stop at y = 127.080, 0.9 um short of the notch's south face. M8 carries
-horizontal straps at the same pitch under M9, and the grid of the block runs
-on M7 down to M1 below them.
+Each rail has 11 M9 straps, and a VSS strap stands 5.6 um west of each VDD
+strap (3.6 um between their edges). The straps west of x = 137 run the height
+of the L, and those from x = 137 east stop short of the notch's south face
+[r12: y extent of the M9 straps west and east of x = 137, PIN VDD and PIN VSS
+of build/flow/6_final_abstract.lef]. The notch holds no strap.
 
 The IR-drop run feeds the straps at the points where the die's bumps are
-expected to land. The bumps of each rail sit on a 50.4 um grid over every
-second strap of that rail, VSS offset from VDD by about half a pitch, and each
-feeds its strap at three points 7.2 um apart. That gives 24 VDD bumps (72
-points) and 22 VSS bumps (66 points). The chip's grid must reach the straps
-at least at those places, or the figure of this level no longer holds.
+expected to land (signoff/samburu_rpe.bumps.toml). The bumps of each rail sit
+on a 50.4 um grid over every second M9 strap of that rail, VDD at
+y = 25.2 + 50.4 k and VSS at y = 50.4 k, and each 16 um pad feeds its strap at
+its centre and 7.2 um either side. A pad that would not lie wholly on a strap
+is left out, which gives 24 VDD bumps (72 points) and 22 VSS bumps (66
+points). An M8 strap of the same rail passes under every pad. The chip's grid
+must reach the straps at least at those places, or the figure of this level
+no longer holds.
 
 Static drops add across the hierarchy, so the chip's budget is shared between
 the levels. The block's limit of 2.5% of the supply on each rail (17.5 mV at
-0.70 V) is this level's share, from the feed points on its M9 straps down to
-the cell rails. The chip must hold the package, the bumps and its own grid
-down to those points within its total limit less this share, on each rail.
-While the r08 drops stand above 2.5% (Figures), the chip should budget this
-level at the r08 figure instead. The kit gives M8 and M9 no resistance, so
-this level's figure covers M7 down to the rails, and any drop along the M8 and
-M9 straps of the block falls in the chip's share. Only the static drop was
-analysed.
+0.70 V, 15.75 mV at 0.63 V) is this level's share, from the feed points on its
+M9 straps down to the cell rails. Sign-off takes the kit's resistance on M8
+and M9, so the block's figure includes its own M8 and M9 straps. The chip must
+hold the package, the bumps and its own grid down to those points within its
+total limit less this share, on each rail. r11's drop was within 2.5% on both
+rails, so the chip can budget this level at 2.5%. The drop was judged at the
+typical corner with the workload's activity (Figures). Only the static drop
+was analysed.
 
 Figures
 -------
 
-All figures are from r08 (the routed design after its ECO stage, with its
-whole sign-off run), at SS with extracted parasitics unless the row says
-otherwise. Clock arrivals, trunk delays and skew are late arrivals with the
-5% late derate of sign-off. The clock-tree arcs of the Liberty model carry no
-derate.
+Figures are at SS with extracted parasitics unless the row says otherwise.
+Trunk delays, insertion and skew are late arrivals with the 5% late derate
+of sign-off.
 
-============================================= ============================= =============== ======
-Figure                                        Value                         Target          Run
-============================================= ============================= =============== ======
-Trunk delay, core_clk pin to each gate        115.9 to 145.0 ps             at most 160 ps  r08
-Spread of the trunk delays                    29.1 ps                       at most 25 ps   r08
-core_clk arrival at flop and SRAM clock pins  329.5 to 505.6 ps             insertion at    r08
-                                                                            most 350 ps
-Skew over flop and SRAM clock pins            176.2 ps                      at most 80 ps   r08
-Mean core_clk arrival at the registers, SS    388.7 ps                                      r08
-Mean core_clk arrival at the registers, TT    304.0 ps                                      r08
-Mean core_clk arrival at the registers, FF    260.9 ps                                      r08
-Port-register arrival from the mean           up to 81.1 ps, 3 of 2,240     at most 62.5 ps r08
-                                              registers over
-Liberty clock-tree path of core_clk, SS       290.8 to 470.3 ps rising,                     r08
-                                              301.9 to 485.8 ps falling
-Liberty clock-tree path of core_clk, FF       185.3 to 330.9 ps rising,                     r08
-                                              194.5 to 351.7 ps falling
-Mean pclk arrival at its registers, SS        56.3 ps (49.2 to 64.3 ps)                     r08
-Mean pclk arrival at its registers, FF        35.3 ps (30.9 to 40.3 ps)                     r08
-Setup slack, func, SS                         -54.7 ps (113 endpoints)      not negative    r08
-Hold slack, FF                                -68.7 ps (623 endpoints),     not negative    r08
-                                              worst tgt0_rresp[0] to
-                                              port 0
-Power, typical corner, workload activity      101.9 mW, about 146 mA a                      r08
-                                              rail at 0.70 V
-Static drop, VDD                              3.50% (24.5 mV)               at most 2.5%    r08
-Static drop, VSS                              3.13% (21.9 mV)               at most 2.5%    r08
-Scan chains 0 to 7                            2,488 or 2,489 flops each                     r08
-Scan chain 8                                  82 flops                                      r08
-============================================= ============================= =============== ======
+.. list-table::
+   :header-rows: 1
+   :widths: 30 42 16 12
+
+   * - Figure
+     - Value
+     - Target
+     - Run
+   * - Trunk delay, core_clk pin to each gate
+     - [r12: trunk latency to each regional gate at SS,
+       build/flow/reports/trunk_report_slow.txt]
+     - at most 160 ps
+     - r12
+   * - Spread of the trunk delays
+     - 17.1 ps
+     - at most 25 ps
+     - r11
+   * - Insertion, latest flop or SRAM clock pin
+     - 443.5 ps
+     - at most 350 ps
+     - r11
+   * - Skew over flop and SRAM clock pins
+     - 96.3 ps (86.3 ps within port 1's tree)
+     - at most 80 ps
+     - r11
+   * - core_clk flops behind a regional gate
+     - 98.96%
+     - at least 90%
+     - r11
+   * - core_clk mean, early and late arrival of the reference register, SS
+     - [r12: core_clk mean, early and late arrival at SS, header of
+       build/flow/6_final_func_slow.sdc]
+     -
+     - r12
+   * - The same at TT
+     - [r12: core_clk mean, early and late arrival at TT, header of
+       build/flow/6_final_func_typical.sdc]
+     -
+     - r12
+   * - The same at FF
+     - [r12: core_clk mean, early and late arrival at FF, header of
+       build/flow/6_final_func_fast.sdc]
+     -
+     - r12
+   * - pclk mean arrival at its registers, SS and FF
+     - [r12: pclk mean, early and late arrival at SS and FF, headers of
+       build/flow/6_final_func_slow.sdc and 6_final_func_fast.sdc]
+     -
+     - r12
+   * - scan_clk mean arrival, shift mode, SS
+     - [r12: scan_clk mean, early and late arrival at SS, header of
+       build/flow/6_final_shift_slow.sdc]
+     -
+     - r12
+   * - Port-register arrival from the mean
+     - [r12: port-register arrival from the mean at each corner, items
+       port_skew of the clocks check in build/signoff/report.json]
+     - at most 62.5 ps
+     - r12
+   * - Liberty clock-tree arcs of core_clk, SS, TT and FF
+     - [r12: min and max clock tree path of core_clk, rise and fall, as
+       derated, build/flow/logs/6_timing_model_slow.log, _typical.log and
+       _fast.log]
+     -
+     - r12
+   * - Setup slack, func, SS
+     - -33.6 ps (23 endpoints), worst from u_port0.table_tail to rec_loaded
+     - not negative
+     - r11
+   * - Hold slack, FF
+     - -10.5 ps (33 endpoints), worst from port 0's wq_tail into fetch's
+       tail_seen
+     - not negative
+     - r11
+   * - Power, typical corner, workload activity
+     - 102.6 mW, 146.5 mA a rail at 0.70 V
+     -
+     - r11
+   * - Static drop, VDD and VSS
+     - within 2.5% on both rails (ir check items passed); [r12: drop on VDD
+       and on VSS, items drop/VDD and drop/VSS of the ir check in
+       build/signoff/report.json]
+     - at most 2.5%
+     - r11, r12
+   * - Scan chains 0 to 7, chain 8
+     - 2,488 or 2,489 flops each, 82 flops
+     -
+     - r08
 
 Estimates and gaps
 ------------------
 
 These figures rest on models that are not final, and count as estimates.
 
-==================================== ==========================================
-Figure                               Reason
-==================================== ==========================================
-Every timing path through an SRAM,   The SRAM macros have typical views only,
-and the Liberty model's arcs through so sign-off derates them by 10% (5% for
-them                                 the cells) at every corner.
-Power and static drop                The SRAM power is the stated 3.0 mW per
-                                     256x128 macro and 1.2 mW per smaller
-                                     macro, and the activity comes from a run
-                                     without cell delays, which leaves out
-                                     glitch power.
-LVS                                  The kit has no LVS deck. Metal and vias
-                                     were traced to the cells' pins, with the
-                                     SRAMs taken as their LEF pins.
-DRC                                  The deck ran on 180 of the die's 896
-                                     windows.
-==================================== ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
 
-Not measured in r08: dynamic IR drop, current density in the grid, a Liberty
-model at the typical corner, and an abstract with the notch left open.
+   * - Figure
+     - Reason
+   * - Every timing path through an SRAM, and the Liberty model's arcs
+       through them
+     - The SRAM macros have typical views only, so sign-off derates them by
+       10% (5% for the cells) at every corner.
+   * - Port arcs of the Liberty model
+     - The model's setup, hold and output arcs carry no OCV derate and read
+       optimistic against the flat block. The read-back records the
+       difference at each corner, [r12: largest optimism of the model against the block at SS, TT and
+       FF, build/flow/reports/handoff_model_slow.log, _typical.log and
+       _fast.log]. A neighbour that times against the model must allow for
+       it, or time the boundary flat with the netlist and SPEF.
+   * - Power and static drop
+     - The SRAM power is the stated 3.0 mW per 256x128 macro and 1.2 mW per
+       smaller macro on top of their Liberty power, and the activity comes
+       from a run without cell delays, which leaves out glitch power.
+   * - SPEF at each corner
+     - The kit has one set of extraction rules, so the three SPEF files are
+       one extraction and the corners differ only by their libraries.
+   * - LVS
+     - Sign-off's lvs extracts no devices on ASAP7. It holds each cell's
+       layout to the library's and traces the GDS's metal and vias to every
+       pin, with the SRAMs as black boxes whose pins are compared.
+
+Not measured: dynamic IR drop, current density in the grid, and the trunk
+report at TT. The Liberty models are of the func mode only. In the shift
+SDC, scan_clk's arrivals cover only the registers outside the regional
+gates, because OpenSTA passes no clock edge through a gate whose SE is high
+(seen on r08's views). Sign-off times the gated registers its own way.
 
 Hand-off views
 --------------
 
-The Makefile builds these from a clean checkout (``make handoff``).
+The Makefile builds these from a clean checkout after the route
+(``make handoff``), and ``make handoff-check`` reads each one back in a fresh
+session. r11 built and read back every view.
 
-=================== ==========================================================
-View                Contents
-=================== ==========================================================
-GDS                 Layout of the block, with the SRAM macros as instances
-LEF                 Abstract with the bounding-box size, the pins and the
-                    obstructions
-Liberty             Timing model of the block at each corner (slow and fast
-                    in r08), with the clock-tree arcs of core_clk
-Verilog netlist     Final netlist with the scan chains stitched
-SPEF                Parasitics extracted from the routed block
-SDC                 Constraints for the func and shift modes
-=================== ==========================================================
+=================== ============================ ==================================
+View                File                         Contents
+=================== ============================ ==================================
+GDS                 6_final.gds                  Layout of the block, with the SRAM
+                                                 macros as instances
+LEF                 6_final_abstract.lef         Abstract with the bounding-box
+                                                 size, the pins, the M9 supply
+                                                 pins and obstructions over the L
+                                                 only
+Liberty             6_final_slow.lib,            Timing model of the func mode at
+                    _typical.lib, _fast.lib      SS, TT and FF, with the derated
+                                                 clock-tree arcs of core_clk
+Verilog netlist     6_final_pg.v,                Final netlist with the scan chains
+                    6_final_logic_pg.v           and VDD and VSS, with and without
+                                                 the fillers and taps
+SPEF                6_final_slow.spef,           Parasitics extracted from the
+                    _typical.spef, _fast.spef    routed block
+SDC                 6_final_func_slow.sdc and    Stand-alone constraints, a mode
+                    the other five               and a corner each, with the clock
+                                                 arrivals written in as numbers
+=================== ============================ ==================================
 
-The port budgets in the SDC of each mode count from a mean arrival that a Tcl
-procedure of the sign-off command computes, and the SDC handed off with r08
-still sources it. A chip run without the sign-off command needs the mean
-arrival of Figures written into the constraints as a number.
+The hand-off SDC sources nothing from the sign-off command. It counts each
+budget from the clock edge plus the reference register's arrival, and adds
+``set_propagated_clock``, so a chip run reads it with the netlist and SPEF
+alone.

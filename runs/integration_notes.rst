@@ -1,81 +1,141 @@
-Figures of the integration notes, read from r08
-===============================================
+Figures of the integration notes
+================================
 
-The integration notes give pin places, supply straps and clock arrivals that
-no run record states. We read them from r08's final database in one-off
-OpenROAD sessions (two threads), which are not kept as scripts. Everything
-else in the notes comes from the r08 record, its sign-off run and its
-hand-off views.
+The integration notes take places and sizes from the committed scripts and
+measured figures from the run records, each with its run. This revision of
+the notes follows commit 2af7901, whose flow is r11's, and reads no database.
+Figures that only r08 had measured, on a clock tree, placement or grid that
+have changed since, are left as ``[r12: ...]`` markers for the release run
+r12 (``make signoff`` of 2af7901) to fill from the reports named below.
 
-Pins, notch and straps
-----------------------
+Pin places
+----------
 
-A Tcl session opened the final database and listed every block pin's shapes
-(``getBTerms``, ``getBPins``, ``getBoxes``), the placement blockage and the
-routing obstructions, and the special wires of VDD and VSS by layer. Its
-summary lines, with the strap widths rounded and the lists cut:
-
-::
-
-    die 0.000 0.000 278.000 320.000
-    core 1.080 1.080 276.912 318.870
-    placement blockage 138.996 127.980 278.000 320.000
-    obstructions: 10: {M1 139.096 128.080 278.000 320.000} ...
-    VDD M9 11 shapes, widths 1.6, first {11.880 1.071 13.480 318.879} {37.080 1.071 38.680 318.879} ...
-    VSS M9 11 shapes, widths 1.6, first {6.280 1.071 7.880 318.879} {31.480 1.071 33.080 318.879} ...
-
-The 2,084 pin shapes were then sorted by face: 1,673 on the west edge, 152
-on the notch's west face (x = 138.996), 153 on its south face (y = 127.980)
-and 104 on the south edge. Along each notch face the centres step by
-0.096 um, except 1.104, 1.104, 1.056 and 1.104 um after log_rdata[113],
-[159], [205] and [251], where the pins clear the M5 strap pairs, and about
-1.0 um after the corner pins. The pins of core_clk, core_rst_n and log_rvalid
-were checked against the r08 abstract, which gives the same shapes.
-
-No instance reaches into the notch. Of the supply shapes, 133 end past its
-faces, the deepest an M5 VSS strap that ends at y = 128.003, 0.023 um past
-the south face.
-
-The r08 abstract obstructs the rectangle 0 0 278 320 on every layer from M1
-to M9 and on the threshold-voltage and pad layers. The notch is therefore not
-open in the r08 abstract.
-
-Mean clock arrivals
--------------------
-
-A session at each corner read the final database, the functional SDC and
-r08's extracted SPEF with propagated clocks, as the timing-model stage does,
-and printed ``mean_clock_arrival`` of both clocks and
-``report_clock_latency`` (each latency report condensed to its rising line):
+flow/pins.tcl puts every pin at a computed coordinate with ``place_pin``, so
+the places follow from its arithmetic, the port list of rtl/samburu_rpe.v,
+the notch corner of flow/floorplan.tcl and the east end of the last SRAM on
+the south edge from flow/macros.tcl. We ran that arithmetic in plain tclsh, in
+a one-off copy of the script's procedures that is not kept. With r08's macros
+(the divergence log east of port 2's side queue, ending at x = 244.546) it
+gives every coordinate that was read from r08's database. Since commit
+387df1e the divergence log stands above port 3's record queue, so the last
+south-edge macro is port 2's side queue (record queue at 138.996, then
+170.856, 187.596 and 219.456 + 8.36 = 227.816), and the south-edge pins move.
+The copy's summary lines:
 
 ::
 
-    slow  mean core_clk 388.65475357299414
-    slow  mean pclk 56.28861229420124
-    slow  pclk rise latency     49.2 min   64.3 max   15.1 skew
-    slow  core_clk rise latency 285.6 min  505.6 max  220.1 skew
-    fast  mean core_clk 260.9368598302131
-    fast  mean pclk 35.296410291483284
-    fast  pclk rise latency     30.9 min   40.3 max    9.4 skew
+    tgt0 418 pins, 0.144 apart, y 249.996 to 310.044
+    tgt1 418 pins, 0.144 apart, y 169.980 to 230.028
+    tick_en y 159.996
+    tgt2 418 pins, 0.144 apart, y 89.964 to 150.012
+    tgt3 418 pins, 0.144 apart, y 9.996 to 70.044
+    core_clk (138.900, 128.988)
+    core_rst_n (139.980, 127.884)
+    log 303 pins, 151 on the west face
+    gaps after log_rdata[113] 1.104, [159] 1.104, [205] 1.056, [251] 1.104
+    south edge, last macro at 244.546: 104 pins, 0.240 apart, x 248.892 to 273.612
+    south edge, last macro at 227.816: 104 pins, 0.432 apart, x 230.652 to 275.148
 
-The SS mean agrees with the 388.7 ps that sign-off's port-skew check of r08
-gives, and the SS maximum with the 505.6 ps of the r08 clock report. The TT
-mean (304.0 ps) is sign-off's and was not read again.
+Grid and feed points
+--------------------
 
-Taken from the r08 views
-------------------------
+The strap layers, widths and pitches are those of flow/pdn.tcl since commit
+9a19ad7 (run record Static IR drop and the power grid). The M9 centres
+(7.08 and 12.68 um plus 25.2 um steps) are those read from r08's database.
+The new grid keeps them, since the bump generator run on it gives the
+committed signoff/samburu_rpe.bumps.toml byte for byte. That file's header
+gives 24 VDD bumps (72 feed points) and 22 VSS bumps (66). The ends of the M9
+straps east of x = 137 depend on the strap width and are left for r12.
 
-=================================== ==========================================
-Figure                              Where it was read
-=================================== ==========================================
-Liberty clock-tree arcs of core_clk ``min_clock_tree_path`` and
-                                    ``max_clock_tree_path`` of pin core_clk in
-                                    the slow and fast models
-Chain lengths                       The shift simulation of the r08 own
-                                    checks on the final netlist, after the
-                                    fillers and taps were left out
-Power, drops, slack                 The whole sign-off run of r08
-=================================== ==========================================
+Measured figures
+----------------
 
-Nothing here was measured at TT apart from sign-off's figures, and no dynamic
-drop was analysed.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Figure
+     - Run
+     - Where it was read
+   * - Trunk spread, insertion, skew, gated share
+     - r11
+     - run record r11: release run, and signoff/pending
+   * - Setup and hold with their worst paths, router markers at the notch
+       corner
+     - r11
+     - signoff/pending
+   * - Power, 102.6 mW
+     - r11
+     - runs/signoff.csv (power_mw 102.555), renewed by r11's ``--record`` run
+   * - Static drop within 2.5%
+     - r11
+     - run record r11 (ir items pass)
+   * - Scan chain lengths
+     - r08
+     - the shift simulation of r08's own checks
+   * - Model arcs without OCV derate, shift SDC blind behind the gates
+     - r08
+     - run record Hand-off views and trunk report of r08
+
+The chain lengths follow from the flop count, and the RTL, synthesis and scan
+stages are the same as at r08, so they are kept with r08's name. r12's chain
+report (build/scan/scan_chains.rpt) will show whether they still hold.
+
+Left for r12
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 34 30
+
+   * - Figure
+     - File in the r12 build
+     - Written by
+   * - Trunk latency to each regional gate
+     - build/flow/reports/trunk_report_slow.txt
+     - ``make trunk-report`` (scripts/clock_report.tcl)
+   * - Mean, early and late arrival of core_clk, pclk and scan_clk at each
+       corner
+     - header of build/flow/6_final_func_slow.sdc, _typical, _fast and
+       6_final_shift_slow.sdc
+     - flow/handoff_sdc.tcl
+   * - Liberty clock-tree arcs of core_clk, written and derated
+     - build/flow/logs/6_timing_model_slow.log, _typical, _fast
+     - flow/timing_model.tcl
+   * - Hold from the target-port and log-port inputs at FF
+     - build/flow/reports/handoff_block_func_fast.txt
+     - scripts/handoff_block_check.tcl (``make handoff-check``)
+   * - Model against the flat block, each port group
+     - build/flow/reports/handoff_model_slow.log, _typical, _fast
+     - scripts/handoff_model_check.tcl
+   * - Port-register arrival from the mean, static drop on each rail
+     - build/signoff/report.json (clocks items port_skew, ir items drop/VDD
+       and drop/VSS)
+     - the sign-off run of ``make signoff``
+   * - Ends of the M9 straps
+     - build/flow/6_final_abstract.lef (PIN VDD and PIN VSS)
+     - flow/handoff_lef.tcl
+
+The trunk report prints no mean arrival. The mean that the budgets count from
+is the one that the hand-off SDC writes in. On r08 it equalled the mean of
+sign-off's port skew items (run record Hand-off views and trunk report of
+r08).
+
+Dropped from the previous revision
+----------------------------------
+
+The r08 figures of the previous revision are gone, because the clock tree,
+placement, grid or hold repair have changed since. They were the mean
+arrivals (388.7, 304.0 and 260.9 ps at SS, TT and FF), the pclk arrivals, the
+Liberty arcs, the trunk delays, skew and slack, the drops of 3.50% and 3.13%,
+the model's optimism of up to 48.1 ps at SS, and an M5 strap end 0.023 um past
+the notch's south face. In place of the last one the notes give the bound
+that the code sets, the 0.1 um inset of the routing obstructions in
+flow/floorplan.tcl.
+
+Three statements went with them. r08's abstract closed the notch, which
+flow/handoff_lef.tcl now cuts open. The M9 straps were 1.6 um wide with M8 at
+the M9 pitch. The block's drop was said to leave out M8 and M9, which
+sign-off counts with the kit's resistance. The DRC line "180 of 896 windows"
+came from r07's sign-off run, not r08's, and no later record repeats it.
