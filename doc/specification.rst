@@ -854,9 +854,11 @@ feeds the six regional gates (``u_cg_fetch``, ``u_cg_scoreboard`` and
 south-east, which clocks the register file, the core side of the APB bridge
 and the reset synchronizers.
 
-Each gate stands at the centroid of its flops and SRAM clock pins, which with
-the placement regions lies within 35 um of its region's centroid (4.5 to 34.8
-um in r09). The enable register follows the gate. Beside each gate, a
+Each gate stands at the centroid of its flops and SRAM clock pins. With the
+fenced placement alone that lay within 35 um of its region's centroid (4.5 to
+34.8 um in r09). The unfenced second placement pass lets the flops spread, and
+on r11's placement the gates stood 25.7 to 91.2 um from their regions'
+centroids. The enable register follows the gate. Beside each gate, a
 free-running tap on the trunk net that clocks the gate drives the region's
 own free-running flops (its enable register and the tick counter and busy
 registers of a port). With one free-running buffer for the whole L, that tree
@@ -1187,8 +1189,8 @@ neighbouring chains (port 1 spans chains 1 to 3 and port 2 chains 3 to 5). A cha
 tree, which keeps the skew between neighbouring stages small and the stitching
 wires short. SDFHx1 has only a QN output, and each stage inverts. A chain of
 odd length returns its input inverted, and the shift simulation expects that.
-The stitched placement of the r02b netlist has 19,251 scan flops in chains
-of 2,396 or 2,397 on core_clk, and at 100 MHz a load takes 24 us. Within a
+In the stitched placement of r08 the chains on core_clk hold 2,488 or 2,489
+flops, and at 100 MHz a load takes about 25 us. Within a
 region the order is a serpentine through bands of rows, and each region
 starts at the corner nearest the end of the one before. scan_out is driven
 from the last flop's QN through the port buffer.
