@@ -709,7 +709,10 @@ gate, takes the band above port 3's group at the inner corner, where the
 completion and release wires to all four ports are shortest. Log fetch runs
 along the notch's south face, next to its pins and between the queue write
 buses of the south groups and the west leg. The registers and the core side of
-the APB bridge sit in the south-east, next to the APB pins.
+the APB bridge sit in the south-east corner (x from 262 um). The APB,
+interrupt, pclk and scan pins run along the south edge from the last macro to
+that corner (x from 230.7 to 275.1 um), so their west half lies under port
+2's region.
 
 Placement regions
 ~~~~~~~~~~~~~~~~~
