@@ -21,6 +21,23 @@ trunk-report: $(handoff_dir)/6_final.odb
 	done; \
 	exit $$status
 
+# clock-gating checks
+# The worst setup and hold check at the enable and scan_en pins of each regional gate, in
+# both modes at SS and FF, for the record. Sign-off judges the slacks.
+.PHONY: gate-checks
+gate-checks: $(handoff_dir)/6_final.odb
+	@mkdir -p $(handoff_dir)/reports
+	set -o pipefail; status=0; \
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			FLOW_BUILD=$(handoff_dir) FLOW_THREADS=$(FLOW_THREADS) FLOW_CORNERS=$$corner GATE_MODE=$$mode \
+			GATE_DB=$(handoff_dir)/6_final.odb GATE_SPEF=$(handoff_dir)/6_final.spef \
+			openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/gate_checks.tcl 2>&1 \
+				| tee $(handoff_dir)/reports/gate_checks_$${mode}_$$corner.txt || status=1; \
+		done; \
+	done; \
+	exit $$status
+
 # abstract
 lef_stamp := $(call handoff_stamp,handoff_lef,flow/setup.tcl flow/handoff_lef.tcl)
 
