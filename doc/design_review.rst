@@ -518,6 +518,45 @@ WINDOW_DEPTH 512.
      - make unit, mutants of the sign-off run
      - Gate mutants caught by the unit benches only; sign-off still counts
        them as survivors (the netlist flattens the wrapper)
+   * - N10
+     - moderate
+     - scan_mode is held constant in the functional SDC, so repair_design
+       left its inverter driving nine loads over 230 um. It was the only
+       slew violation after timing repair on estimates and the worst pin of
+       sign-off's electrical check (0.54 ns).
+     - scan_mode freed for the slew repair, as scan_en already was.
+     - Timing repair of r13 (no violation left on estimates)
+     - Fixed in flow/timing_repair.tcl; no routed figure yet
+   * - N11
+     - moderate
+     - Slew met on placement estimates misses after routing: 587 pins on
+       r12's extracted route, 480 of them behind BUFx2 cells from synthesis
+       with about ten loads over about 76 um.
+     - repair_design on the extracted parasitics in the hold stage (611 to
+       7 in a test on r12's route, 561 to 4 in r13), at about 15 ps of setup
+       on estimates.
+     - runs/r13_slew_and_notch.rst
+     - Open: r13 was killed in its detailed route, so there is no routed
+       figure, and the change is not in the flow
+   * - N12
+     - moderate
+     - The notch's routing obstructions start 0.1 um inside its faces, which
+       leaves a strip that M2 and M3 wires can use. r12's route has 75
+       signal shapes past the faces, and the four markers of r11 and r12 lie
+       in that strip at the obstruction's corner.
+     - Obstructions closer to the faces. One inset of 0.036 um on every
+       layer left one marker (r13); an inset for each face and layer is the
+       next attempt.
+     - runs/r13_slew_and_notch.rst
+     - Open
+   * - N13
+     - minor
+     - The worst clock-gating check of each regional gate had no record.
+     - scripts/gate_checks.tcl (make gate-checks) reports the enable and
+       scan_en checks of all six gates in both modes at SS and FF.
+     - runs/r12_gate_checks.txt: worst setup +644.2 ps, worst hold +167.1 ps
+       at FF, SE untimed in both modes
+     - Fixed
 
 The review also checked these without finding a fault: the 30% notch and the
 macro area, pin counts against edge lengths, the enable hop to the regional
