@@ -10,14 +10,13 @@ which face the prototyping interconnect. Software reaches it over APB on the
 south edge. The ports, registers and log format are given in samburu-rpe
 interface, and the floorplan and budgets in samburu-rpe specification.
 
-The block is not signed off. The latest full run, r11 (``make signoff`` of
-commit 2058962), ended with SIGNOFF FAIL on setup, hold, insertion, skew,
-slew and four router markers at the notch corner (run record r11: release
-run). The flow has not changed since, and the release run r12 repeats it on
-commit 2af7901. Every measured figure below names its run. A figure that only
-r08 measured, on a clock tree, placement or grid that have changed since, is
-not carried over. It stands as a marker ``[r12: ...]`` that names the report
-of the release run that will give it.
+The block is not signed off. Release 1.0 is the release run r12, one
+``make signoff`` of commit 2af7901 from a clean checkout. Its sign-off run
+ended SIGNOFF OPEN, with setup, hold, slew, one clock pin's slew and four
+router markers at the notch corner open, and ``signoff run --release`` on the
+same build ended SIGNOFF FAIL on those four groups. The project's own clock
+report misses insertion and skew. r12 used r11's flow and repeated r11's
+figures exactly. Every measured figure below names its run.
 
 Places and sizes that name no run follow from the committed floorplan, macro,
 pin and grid scripts, and hold for r11 and r12 alike. Coordinates are in
@@ -36,16 +35,16 @@ grids.
 A placement blockage covers the notch, so it holds no cell of the block. The
 routing obstructions on every layer start 0.1 um inside its faces, which
 keeps the row rails along the notch and the pins against it whole. Wires and
-supply shapes of the block can therefore reach up to 0.1 um past the faces.
-In r11 the router left four spacing markers against the
-obstruction at the inner corner (139.0, 128.1), on the nets of log_araddr[7]
-and of a log_rdata port buffer. The controller must keep its own shapes out
+supply shapes of the block can therefore reach up to 0.1 um past the faces,
+and they do: r12's route has signal wires on M2 to M5 in that strip, and four
+of them at the inner corner (139.1, 128.1) break spacing to the obstruction,
+on the nets of log_araddr[7] and of a log_rdata port buffer (run record r13). The controller must keep its own shapes out
 of that 0.1 um strip along both faces and hold the spacing of each layer
 beyond it.
 
 The abstract obstructs every layer from M1 to M9 over the L, so the chip
 routes nothing over the block, and it leaves the notch open. Its obstructions
-end exactly on the faces and do not show the 0.1 um strip. r11 built the
+end exactly on the faces and do not show the 0.1 um strip. r12 built the
 abstract and read it back with no obstruction or pin in the notch.
 
 Pins
@@ -152,7 +151,7 @@ earliest early arrival and the latest late arrival at a flop or SRAM clock
 pin. The arcs and the mean arrivals at each corner are in Figures.
 
 The specification's insertion target is at most 350 ps, with at most 80 ps of
-skew. r11 missed both (443.5 ps and 96.3 ps), so the neighbours should balance
+skew. r12 missed both (443.5 ps and 96.3 ps), so the neighbours should balance
 to the mean of the release run rather than to 350 ps.
 
 Port budgets
@@ -206,11 +205,11 @@ hold its outputs until then. Each neighbour meets hold on its side of the
 pins. The SDC drives every input from a BUFx4_ASAP7_75t_R and loads every output with
 4 fF, for neighbouring logic a few tens of microns beyond the edge.
 
-r11's worst hold path at FF (-10.5 ps) lies inside the block, from port 0's
+r12's worst hold path at FF (-10.5 ps) lies inside the block, from port 0's
 write-data queue tail into fetch. The hold slack from the port inputs at FF
-is [r12: worst hold from the target-port and log-port inputs at FF,
-target_input_hold and log_input_hold in
-build/flow/reports/handoff_block_func_fast.txt]. Where it is negative, the
+is 4.3 ps from the target-port inputs and -10.3 ps from the log-port
+inputs, and the target-port outputs hold by -2.1 ps (r12, read-back of the
+block at FF). Where it is negative, the
 neighbour's outputs must not change earlier than that shortfall after the
 early arrival at FF.
 
@@ -292,12 +291,11 @@ Chain     Clock      Contents
 ========= ========== ==========================================================
 0 to 7    scan_clk   core_clk flops, filled region by region (port 0 to port
                      3, scoreboard, fetch, free-running), 2,488 or 2,489 each
-                     (r08)
-8         pclk       APB side of the bridge, 82 flops (r08)
+                     (r12)
+8         pclk       APB side of the bridge, 82 flops (r12)
 ========= ========== ==========================================================
 
-The chain lengths follow from the flop count, and the RTL, synthesis and scan
-stages have not changed since r08. The chains are made of SDFHx1 flops,
+r12's shift simulation passed through all nine chains. The chains are made of SDFHx1 flops,
 which have only a QN output, so each stage inverts and a chain of odd length
 returns its input inverted. The flops of the synchronizers stay off the
 chains. At 100 MHz a load of the longest chain takes about 25 us. The shift
@@ -329,8 +327,8 @@ M9    vertical     2.0        25.2        VSS at x = 7.08 + 25.2 k and VDD
 Each rail has 11 M9 straps, and a VSS strap stands 5.6 um west of each VDD
 strap (3.6 um between their edges). The straps west of x = 137 run the height
 of the L, and those from x = 137 east stop short of the notch's south face
-[r12: y extent of the M9 straps west and east of x = 137, PIN VDD and PIN VSS
-of build/flow/6_final_abstract.lef]. The notch holds no strap.
+(r12 abstract: the western straps span y = 1.071 to 318.879 um, the eastern
+ones y = 1.071 to 127.080 um). The notch holds no strap.
 
 The IR-drop run feeds the straps at the points where the die's bumps are
 expected to land (signoff/samburu_rpe.bumps.toml). The bumps of each rail sit
@@ -348,8 +346,8 @@ the levels. The block's limit of 2.5% of the supply on each rail (17.5 mV at
 M9 straps down to the cell rails. Sign-off takes the kit's resistance on M8
 and M9, so the block's figure includes its own M8 and M9 straps. The chip must
 hold the package, the bumps and its own grid down to those points within its
-total limit less this share, on each rail. r11's drop was within 2.5% on both
-rails, so the chip can budget this level at 2.5%. The drop was judged at the
+total limit less this share, on each rail. r12's drop was 1.59% on VDD and
+1.70% on VSS, within 2.5%, so the chip can budget this level at 2.5%. The drop was judged at the
 typical corner with the workload's activity (Figures). Only the static drop
 was analysed.
 
@@ -369,85 +367,76 @@ of sign-off.
      - Target
      - Run
    * - Trunk delay, core_clk pin to each gate
-     - [r12: trunk latency to each regional gate at SS,
-       build/flow/reports/trunk_report_slow.txt]
+     - 130.7 to 147.7 ps over the six gates, 135.5 ps to the free-running
+       branch
      - at most 160 ps
      - r12
    * - Spread of the trunk delays
      - 17.1 ps
      - at most 25 ps
-     - r11
+     - r12
    * - Insertion, latest flop or SRAM clock pin
      - 443.5 ps
      - at most 350 ps
-     - r11
+     - r12
    * - Skew over flop and SRAM clock pins
      - 96.3 ps (86.3 ps within port 1's tree)
      - at most 80 ps
-     - r11
+     - r12
    * - core_clk flops behind a regional gate
      - 98.96%
      - at least 90%
-     - r11
+     - r12
    * - core_clk mean, early and late arrival of the reference register, SS
-     - [r12: core_clk mean, early and late arrival at SS, header of
-       build/flow/6_final_func_slow.sdc]
+     - mean 352.3 ps, reference register early 324.6 ps, late 380.0 ps
      -
      - r12
    * - The same at TT
-     - [r12: core_clk mean, early and late arrival at TT, header of
-       build/flow/6_final_func_typical.sdc]
+     - mean 269.9 ps, early 249.6 ps, late 290.3 ps
      -
      - r12
    * - The same at FF
-     - [r12: core_clk mean, early and late arrival at FF, header of
-       build/flow/6_final_func_fast.sdc]
+     - mean 226.6 ps, early 210.4 ps, late 242.9 ps
      -
      - r12
    * - pclk mean arrival at its registers, SS and FF
-     - [r12: pclk mean, early and late arrival at SS and FF, headers of
-       build/flow/6_final_func_slow.sdc and 6_final_func_fast.sdc]
+     - SS mean 64.1 ps (58.4 to 69.7 ps), FF mean 40.5 ps (37.3 to 43.8 ps)
      -
      - r12
    * - scan_clk mean arrival, shift mode, SS
-     - [r12: scan_clk mean, early and late arrival at SS, header of
-       build/flow/6_final_shift_slow.sdc]
+     - mean 368.5 ps, early 341.9 ps, late 395.0 ps
      -
      - r12
    * - Port-register arrival from the mean
-     - [r12: port-register arrival from the mean at each corner, items
-       port_skew of the clocks check in build/signoff/report.json]
+     - 55.8 ps at SS, 45.4 ps at TT, 44.9 ps at FF, no port register over
      - at most 62.5 ps
      - r12
    * - Liberty clock-tree arcs of core_clk, SS, TT and FF
-     - [r12: min and max clock tree path of core_clk, rise and fall, as
-       derated, build/flow/logs/6_timing_model_slow.log, _typical.log and
-       _fast.log]
+     - SS 288.5 to 431.3 ps rising, 297.3 to 453.5 ps falling; TT 219.4 to
+       339.0 and 226.3 to 358.6 ps; FF 181.7 to 290.7 and 187.2 to 308.1 ps
      -
      - r12
    * - Setup slack, func, SS
      - -33.6 ps (23 endpoints), worst from u_port0.table_tail to rec_loaded
      - not negative
-     - r11
+     - r12
    * - Hold slack, FF
      - -10.5 ps (33 endpoints), worst from port 0's wq_tail into fetch's
        tail_seen
      - not negative
-     - r11
+     - r12
    * - Power, typical corner, workload activity
      - 102.6 mW, 146.5 mA a rail at 0.70 V
      -
-     - r11
+     - r12
    * - Static drop, VDD and VSS
-     - within 2.5% on both rails (ir check items passed); [r12: drop on VDD
-       and on VSS, items drop/VDD and drop/VSS of the ir check in
-       build/signoff/report.json]
+     - 1.59% (11.1 mV) on VDD, 1.70% (11.9 mV) on VSS
      - at most 2.5%
-     - r11, r12
+     - r12
    * - Scan chains 0 to 7, chain 8
      - 2,488 or 2,489 flops each, 82 flops
      -
-     - r08
+     - r12
 
 Estimates and gaps
 ------------------
@@ -467,9 +456,9 @@ These figures rest on models that are not final, and count as estimates.
    * - Port arcs of the Liberty model
      - The model's setup, hold and output arcs carry no OCV derate and read
        optimistic against the flat block. The read-back records the
-       difference at each corner, [r12: largest optimism of the model against the block at SS, TT and
-       FF, build/flow/reports/handoff_model_slow.log, _typical.log and
-       _fast.log]. A neighbour that times against the model must allow for
+       difference at each corner: the model is at most 51.0 ps optimistic
+       at SS, 36.3 ps at TT and 29.1 ps at FF (r12), most on the target-port
+       inputs. A neighbour that times against the model must allow for
        it, or time the boundary flat with the netlist and SPEF.
    * - Power and static drop
      - The SRAM power is the stated 3.0 mW per 256x128 macro and 1.2 mW per
@@ -494,7 +483,7 @@ Hand-off views
 
 The Makefile builds these from a clean checkout after the route
 (``make handoff``), and ``make handoff-check`` reads each one back in a fresh
-session. r11 built and read back every view.
+session. r12 built and read back every view.
 
 =================== ============================ ==================================
 View                File                         Contents

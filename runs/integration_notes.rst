@@ -3,10 +3,9 @@ Figures of the integration notes
 
 The integration notes take places and sizes from the committed scripts and
 measured figures from the run records, each with its run. This revision of
-the notes follows commit 2af7901, whose flow is r11's, and reads no database.
-Figures that only r08 had measured, on a clock tree, placement or grid that
-have changed since, are left as ``[r12: ...]`` markers for the release run
-r12 (``make signoff`` of 2af7901) to fill from the reports named below.
+the notes follows commit 2af7901 and its release run r12 (``make signoff``
+in a clean checkout). r12 ran r11's flow and repeated r11's figures, so the
+figures are named r12 and were read from r12's build as listed below.
 
 Pin places
 ----------
@@ -45,8 +44,8 @@ The strap layers, widths and pitches are those of flow/pdn.tcl since commit
 (7.08 and 12.68 um plus 25.2 um steps) are those read from r08's database.
 The new grid keeps them, since the bump generator run on it gives the
 committed signoff/samburu_rpe.bumps.toml byte for byte. That file's header
-gives 24 VDD bumps (72 feed points) and 22 VSS bumps (66). The ends of the M9
-straps east of x = 137 depend on the strap width and are left for r12.
+gives 24 VDD bumps (72 feed points) and 22 VSS bumps (66). The M9
+straps east of x = 137 end at y = 127.080 um in r12's abstract.
 
 Measured figures
 ----------------
@@ -59,38 +58,31 @@ Measured figures
      - Run
      - Where it was read
    * - Trunk spread, insertion, skew, gated share
-     - r11
-     - run record r11: release run, and signoff/pending
+     - r12
+     - build/own_checks/clock_report.log
    * - Setup and hold with their worst paths, router markers at the notch
        corner
-     - r11
-     - signoff/pending
+     - r12
+     - the sign-off run's log, and signoff/pending
    * - Power, 102.6 mW
-     - r11
-     - runs/signoff.csv (power_mw 102.555), renewed by r11's ``--record`` run
-   * - Static drop within 2.5%
-     - r11
-     - run record r11 (ir items pass)
+     - r12
+     - build/signoff/report.json (power items)
    * - Scan chain lengths
-     - r08
-     - the shift simulation of r08's own checks
+     - r12
+     - build/own_checks/scan_shift.log
    * - Model arcs without OCV derate, shift SDC blind behind the gates
      - r08
      - run record Hand-off views and trunk report of r08
 
-The chain lengths follow from the flop count, and the RTL, synthesis and scan
-stages are the same as at r08, so they are kept with r08's name. r12's chain
-report (build/scan/scan_chains.rpt) will show whether they still hold.
-
-Left for r12
-------------
+Read from r12's build
+---------------------
 
 .. list-table::
    :header-rows: 1
    :widths: 36 34 30
 
    * - Figure
-     - File in the r12 build
+     - File in r12's build
      - Written by
    * - Trunk latency to each regional gate
      - build/flow/reports/trunk_report_slow.txt

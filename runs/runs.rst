@@ -27,13 +27,19 @@ r10   clock regions (fences), clean make  global route,    -93.0     -2.2       
       signoff of 7c1a393                   stopped                                             (probe)
 r11   fenced then unfenced placement,      GDS, sign-off    -33.6     -0.19      -10.5     0          4     18,079
       SRAM buffers beside their pins
+r12   release run of 2af7901 (release    GDS, sign-off,   -33.6     -0.19      -10.5     0          4     18,079
+      1.0), r11's flow                     --release
+r13   trial on r12's tree: scan_mode in    hold stage,      -64.4     -0.65      -22.2     0          1     --
+      slew repair, notch inset 0.036 um    killed           (routed)             (routed)
 ===== ==================================== ================ ========= ========== ========= ========== ===== ===========
 
 Records: r01_first_synthesis.rst, r02_placement_ready_paths.rst,
 r03_placement_closed.rst, r04_clock_first_pass.rst, r05_clock_passes.rst (with
 r06's clock tree and runs/r06_clock_report.txt), r06_first_full_pass.rst,
 r07_routed_pass.rst (with r07_clock_report.txt), r08_eco.rst,
-r10_congestion_and_clock.rst and r11_release.rst. r10's figures are from
+r10_congestion_and_clock.rst, r11_release.rst, r12_release.rst and
+r13_slew_and_notch.rst. r13's figures are the hold stage's own, on its
+routed and extracted input, before it was killed. r10's figures are from
 placement estimates after timing repair.
 From r06 on, setup and hold are with the built tree (propagated clocks): the
 r06 row gives setup at SS at global route and hold at FF after repair, and
