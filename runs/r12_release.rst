@@ -69,6 +69,33 @@ Worst clock-gating check          setup +644.2 ps SS, hold +167.1  not negative
 The clock-gating checks were read afterwards with scripts/gate_checks.tcl on
 r12's final database and SPEF; that script was not part of the run.
 
+Hold and setup through the stages
+---------------------------------
+
+Timing repair found 9,835 hold endpoints on placement estimates and put in
+7,679 hold buffers (r08: 11,185). The estimates then read against the
+extraction of the first detailed route as follows; hold agrees within 1 ps,
+setup by 28 ps:
+
+=============================== ============== ============== ===============
+Stage (logs of r12)             Setup, SS      Hold, SS       Hold, FF
+=============================== ============== ============== ===============
+Timing repair, legalized        +9.0 ps        +18.1 ps       +10.9 ps
+Global route (estimate)         -16.2 ps       -7.5 ps        -22.2 ps
+Detailed route, extracted       -44.2 ps       -9.4 ps        -21.5 ps
+Hold chains (292 HB4 cells),    -44.2 ps       +15.5 ps       -2.1 ps
+new nets estimated
+Hold stage routed again,        -33.6 ps       +6.0 ps        -23.1 ps
+extracted
+Sign-off                        -33.6 ps       --             -10.5 ps
+=============================== ============== ============== ===============
+
+The chains are judged on the first route, and the hold stage then routes the
+whole design again from a new global route, which moves every net's slack:
+FF hold came back from -2.1 to -23.1 ps on the project's extraction, and
+sign-off reads -10.5 ps. Keeping the first route's guides for the unchanged
+nets is the next attempt at this residue.
+
 Hand-off views
 --------------
 
