@@ -506,8 +506,10 @@ WINDOW_DEPTH 512.
      - Global placement without the routability and timing-driven modes
        in its fenced pass (88 s at 8 threads in r10, against 28 minutes);
        the unfenced second pass adds about four minutes.
-     - CI runs in clean clones (runs/r11_release.rst)
-     - Open: CI at about 28 minutes, bound by the mutant check at one core
+     - CI runs in clean clones with an empty HOME (24 minutes at commit
+       8a8cc67, the mutant check alone 20.6 minutes)
+     - Open: CI above the 20-minute aim, bound by the mutant check at one
+       core
    * - N9
      - minor
      - Three mutants survived: a clock gate held open and two on PRDATA.
