@@ -13,8 +13,8 @@ layout picture.
 Stage times (s): synthesis 177, floorplan to grid 124, global placement 263,
 detailed placement 53, scan stitching 112, trunk 14, clock tree 573, timing
 repair 578, global route 310, detailed route 3,076, hold stage 4,035 (its full
-route again included), final database 68, hand-off views 776 (the GDS stream not timed). The sign-off run
-took 89 minutes from 19:39.
+route again included), final database 68, hand-off views 776 (the GDS stream not
+timed). The sign-off run took 83 minutes from 19:39.
 
 Verdicts
 --------
