@@ -42,13 +42,18 @@ script-tests:
 	bash tests/check_scripts.sh build/tests
 
 # The source checks and the flow run side by side; each fails the target on its own.
+# The sign-off command's mutant check runs at one core (see signoff-ci) and takes about 21
+# minutes, the longest branch, so the unit benches, the reset check and the script tests
+# run beside it rather than after it (CI of 8a8cc67: 24 minutes with them after it).
 ci:
-	$(MAKE) --no-print-directory signoff-ci unit xcheck script-tests > build/ci_sources.log 2>&1 & sources=$$!; \
+	$(MAKE) --no-print-directory signoff-ci > build/ci_signoff.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory unit xcheck script-tests > build/ci_sources.log 2>&1 & sources=$$!; \
 	$(MAKE) --no-print-directory ci-flow early check-floorplan FLOW_THREADS=6; flow=$$?; \
 	wait $$sources; status=$$?; \
-	cat build/ci_sources.log; \
-	echo "sources: exit $$status, flow: exit $$flow"; \
-	test $$status -eq 0 -a $$flow -eq 0
+	wait $$checks; checks_status=$$?; \
+	cat build/ci_signoff.log build/ci_sources.log; \
+	echo "sign-off checks: exit $$checks_status, sources: exit $$status, flow: exit $$flow"; \
+	test $$checks_status -eq 0 -a $$status -eq 0 -a $$flow -eq 0
 
 # The whole sign-off: every result rebuilt from the sources to GDS and the hand-off views,
 # the sign-off command with every check, and the project's own checks. Both run to the
