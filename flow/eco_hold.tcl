@@ -1,8 +1,16 @@
-# Hold ECO: delay chains on the hold endpoints that repair left, judged on the extracted
-# parasitics of the detailed route
+# Routed ECO: slew, setup sizing, clock sinks far from their leaf buffer, and delay chains
+# on the hold endpoints that repair left, all judged on the extracted parasitics of the
+# detailed route, then routed again on the first route's guides
 #
 # Reads 5_2_routed.odb (routed, before the fillers) and writes 5_3_hold.odb, routed
 # again and filled, which the final stage reads. Run with FLOW_CORNERS="slow fast".
+#
+# Until r12 this stage routed the whole design again from a new global route. That moved
+# every net's slack: hold at FF came back from -2.1 ps after the chains to -23.1 ps on
+# the project's extraction, and the new route left four markers at the notch corner
+# where the first had none (runs/r12_release.rst). The global router now keeps the
+# first route's guides for every net that the ECO leaves alone and routes only the nets
+# that changed; the detailed router then routes every net on those guides.
 
 source flow/setup.tcl
 source flow/slacks.tcl
@@ -17,9 +25,9 @@ set dbu [$block getDbUnitsPerMicron]
 puts "[rename_clashing_nets $block] nets renamed"
 
 # extracted timing
-# The placement estimate comes first, so that the edits below can estimate the nets
-# that they make, and the extracted parasitics then replace it for every other net.
-# No repair command runs here: repair_timing estimates every net again when it starts.
+# No estimate is loaded yet: repair_design and repair_timing then work on the extracted
+# parasitics as they stand (EST-0027), where with an estimate loaded they would estimate
+# every net again.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set spef $flow_build/5_3_hold_input.spef
@@ -27,25 +35,177 @@ write_spef $spef
 set ::clock_tree_built 1
 read_constraints constraints/samburu_rpe_func.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 foreach corner $flow_corners {
     read_spef -corner $corner $spef
 }
 report_slacks "routed, extracted"
-unset_case_analysis [get_ports scan_en]
-report_slacks "routed, extracted, scan_en free"
 
-set before [dict create]
+# the first route's guides
+# Until r12 this stage made a new global route, which moved every net's slack. The
+# global router now takes the first route's guides from the database as its routes and
+# their usage, and from -start_incremental on it records each change to the netlist and
+# the placement, so that -end_incremental routes only the nets that changed, on the same
+# layer adjustments as the global-route stage. The detailed wires go first: with them in
+# place the router counts every wire as an obstruction as well as its guide, and the
+# incremental route of 1,871 nets was still in its maze rounds after 35 minutes (first
+# try of r14, with the wires kept). The extraction above has already been read, so the
+# repairs below still see the routed parasitics.
+set unwired 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr unwired
+    }
+}
+puts "eco: $unwired nets unwired"
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.0
+# -start_incremental sets up the router's grid afresh, which drops any routes loaded
+# before it, so the guides are loaded after it. Loaded first, the changed nets were
+# routed on an empty grid, straight through the crowded middle of the L, and the
+# detailed route still had 916 markers there after 12 rounds (second try of r14; the
+# first route had none after 9). Loaded after it, the grid holds the first route's
+# usage (M2 34.5%, M3 40.9% in a test on r12's route).
+global_route -start_incremental
+if {![grt::have_routes]} {
+    error "5_2_routed.odb holds no global routes"
+}
+
+set before_master [dict create]
+set before_place [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
+    dict set before_master [$inst getName] [[$inst getMaster] getName]
+    dict set before_place [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set before_nets [$net getName] [net_pins $net]
+}
+
+# the clock gates
+# They are dont_touch from the timing-repair stage on; their SE pins sit on scan_en and
+# are released for the slew repair, as in that stage.
+set gates {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] && [string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+
+# slew and capacitance on the extracted parasitics
+# The only slew repair before this ran on placement estimates, and r12 was left with 498
+# pins over 0.32 ns at SS, mostly the loads of BUFx2 cells with ten loads over about
+# 76 um that had met the limit on the estimate (runs/r13_slew_and_notch.rst). scan_en
+# and scan_mode are released so that their nets are repaired too; repair_design leaves a
+# constant net alone.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+puts "eco: slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count] before repair"
+foreach inst $gates {
+    $inst setDoNotTouch 0
+}
+repair_design -max_wire_length 120 -slew_margin 20 -cap_margin 10
+foreach inst $gates {
+    $inst setDoNotTouch 1
+}
+puts "eco: slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count] after repair"
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+report_slacks "after slew repair"
+
+# setup by sizing
+# Cells are resized and swapped to a faster threshold flavour on the extracted
+# parasitics; no buffer is added or removed and no gate is cloned, so every net keeps
+# its wire and its extraction.
+repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+    -repair_tns 100
+report_slacks "after setup sizing"
+
+# placement estimate for the new nets
+# The estimate covers the nets that the slew repair made and the edits below will make,
+# and the extraction is read again for the rest.
+estimate_parasitics -placement
+foreach corner $flow_corners {
+    read_spef -corner $corner $spef
+}
+report_slacks "new nets estimated"
+
+# clock sinks far from their leaf buffer
+# A leaf net of the free-running branch reached one flop 135 um away
+# (u_port2.tick_seen, placed level with its tick_en pin), and its clock pin came to
+# 106.6 ps of slew at TT against 60 (r12); the next farthest flop, 71 um from its leaf
+# buffer, passed. Each register clock pin more than 100 um from its net's driver gets a
+# buffer half way, on a net of its own. insert_buffer refuses
+# clock nets (RSZ-3003), so the cells are made with odb as in the clock-tree stage.
+set far_limit [expr {100 * $dbu}]
+set clock_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+set far_sinks 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found dx dy
+    if {!$found} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+        lassign [$iterm getAvgXY] found sx sy
+        if {!$found} continue
+        set distance [expr {abs($sx - $dx) + abs($sy - $dy)}]
+        if {$distance <= $far_limit} continue
+        set name eco_clock_$far_sinks
+        set buffer [odb::dbInst_create $block $clock_buffer_master $name]
+        $buffer setLocation [expr {($sx + $dx) / 2}] [expr {($sy + $dy) / 2}]
+        $buffer setPlacementStatus PLACED
+        set sink_net [odb::dbNet_create $block ${name}_net]
+        $sink_net setSigType CLOCK
+        $iterm disconnect
+        $iterm connect $sink_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $sink_net
+        puts [format "eco: clock sink %s/%s %.1f um from %s, buffer %s half way" \
+            [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {$distance / double($dbu)}] \
+            [[$driver getInst] getName] $name]
+        incr far_sinks
+    }
+}
+puts "eco: $far_sinks clock sinks buffered"
+if {$far_sinks > 0} {
+    estimate_parasitics -placement
+    foreach corner $flow_corners {
+        read_spef -corner $corner $spef
+    }
+    report_slacks "after the clock sink buffers"
 }
 
 # delay chains
-# On r08 the worst hold endpoints are target-port inputs captured by late leaf buffers, with
-# hundreds of picoseconds of setup slack. Each short endpoint gets a chain of HB4 delay
-# cells in front of its pin, one cell for each 40 ps missing with 10 ps to spare (about
-# 42 ps a cell at FF), where its setup slack keeps 20 ps after 130 ps a cell at SS (95
-# to 146 ps were seen at SS, depending on the load).
+# scan_en is free here so that shift paths are judged too. On r08 the worst hold
+# endpoints were target-port inputs captured by late leaf buffers, with hundreds of
+# picoseconds of setup slack. Each short endpoint gets a chain of HB4 delay cells in
+# front of its pin, one cell for each 40 ps missing with 10 ps to spare (about 42 ps a
+# cell at FF), where its setup slack keeps 20 ps after 130 ps a cell at SS (95 to 146 ps
+# were seen at SS, depending on the load).
+unset_case_analysis [get_ports scan_en]
+report_slacks "scan_en free"
 set chain_cell [lindex [get_lib_cells HB4xp67_ASAP7_75t_R] 0]
 set short_pins [lmap path_end [find_timing_paths -path_delay min -group_path_count 20000 \
     -endpoint_path_count 1 -slack_max -1.0] { $path_end pin }]
@@ -75,51 +235,65 @@ foreach pin $short_pins {
     incr chains
 }
 puts "eco: [llength $short_pins] short endpoints, $chains delay chains of $chain_cells cells, $short_of_setup left for want of setup slack"
-
 report_slacks "after the chains, new nets estimated"
 
-# With no chain to place the route stands as it is; otherwise the new cells are placed
-# and the design is routed again.
-if {$chain_cells > 0} {
-    # incremental placement
-    # Every cell that was there before is locked, so that only the new cells move.
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+# incremental placement
+# Every cell that was there before, at its old size, is locked, so that only the new and
+# the resized cells move.
+set changed_cells 0
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_master $name] && [dict get $before_master $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
+    } else {
+        incr changed_cells
     }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-
-    # routing again
-    # Kept wires beside new cells broke the detailed route's connectivity in the first
-    # ECO's fourth try (r08), so every signal net is routed again.
-    set unwired 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr unwired
-        }
-    }
-    puts "eco: $unwired nets unwired"
-    set_global_routing_layer_adjustment M2-M5 0.25
-    set_global_routing_layer_adjustment M6-M7 0.0
-    global_route -congestion_iterations 30 -verbose \
-        -congestion_report_file $flow_build/reports/5_3_hold_congestion.rpt
-    estimate_parasitics -global_routing
-    report_slacks "global route"
-
-    file mkdir $flow_build/reports
-    detailed_route -save_guide_updates -verbose 1 -droute_end_iter 16 \
-        -output_drc $flow_build/reports/5_3_hold_drc.rpt -drc_report_iter_step 10
 }
+puts "eco: $changed_cells cells new or resized"
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets that changed
+# Counted for the record: the incremental global route finds them itself.
+set moved_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_master $name]
+            || [dict get $before_master $name] ne [[$inst getMaster] getName]
+            || [dict get $before_place $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+        incr moved_cells
+    }
+}
+set changed_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+        incr changed_nets
+    }
+}
+puts "eco: $moved_cells cells new, resized or moved; $changed_nets nets new or with other pins"
+
+# Overflow that is left goes to the detailed router, whose markers judge the result,
+# rather than stopping the stage (GRT-0116).
+global_route -end_incremental -allow_congestion -congestion_iterations 30 -verbose \
+    -congestion_report_file $flow_build/reports/5_3_hold_congestion.rpt
+estimate_parasitics -global_routing
+report_slacks "incremental global route"
+
+# detailed route on the guides
+# Every net is routed again by the detailed router, each on its guide from the first
+# global route unless the ECO changed it.
+file mkdir $flow_build/reports
+detailed_route -save_guide_updates -verbose 1 -droute_end_iter 16 \
+    -output_drc $flow_build/reports/5_3_hold_drc.rpt -drc_report_iter_step 10
 write_db $flow_build/5_3_hold_routed.odb
 
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
@@ -138,5 +312,8 @@ foreach corner $flow_corners {
 }
 set_case_analysis 0 [get_ports scan_en]
 report_slacks "hold ECO routed, extracted"
+unset_case_analysis [get_ports scan_mode]
 unset_case_analysis [get_ports scan_en]
+puts "eco: slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count] routed, extracted"
+set_case_analysis 0 [get_ports scan_mode]
 report_slacks "hold ECO routed, extracted, scan_en free"
