@@ -1,16 +1,13 @@
 # Routed ECO: slew, setup sizing, clock sinks far from their leaf buffer, and delay chains
 # on the hold endpoints that repair left, all judged on the extracted parasitics of the
-# detailed route, then routed again on the first route's guides
+# detailed route, then routed again
 #
 # Reads 5_2_routed.odb (routed, before the fillers) and writes 5_3_hold.odb, routed
 # again and filled, which the final stage reads. Run with FLOW_CORNERS="slow fast".
 #
-# Until r12 this stage routed the whole design again from a new global route. That moved
-# every net's slack: hold at FF came back from -2.1 ps after the chains to -23.1 ps on
-# the project's extraction, and the new route left four markers at the notch corner
-# where the first had none (runs/r12_release.rst). The global router now keeps the
-# first route's guides for every net that the ECO leaves alone and routes only the nets
-# that changed; the detailed router then routes every net on those guides.
+# The stage routes the whole design again from a new global route, which moves every
+# net's slack (hold at FF from -2.1 ps after the chains to -23.1 ps in r12); see the
+# note at the wires below.
 
 source flow/setup.tcl
 source flow/slacks.tcl
@@ -40,16 +37,16 @@ foreach corner $flow_corners {
 }
 report_slacks "routed, extracted"
 
-# the first route's guides
-# Until r12 this stage made a new global route, which moved every net's slack. The
-# global router now takes the first route's guides from the database as its routes and
-# their usage, and from -start_incremental on it records each change to the netlist and
-# the placement, so that -end_incremental routes only the nets that changed, on the same
-# layer adjustments as the global-route stage. The detailed wires go first: with them in
-# place the router counts every wire as an obstruction as well as its guide, and the
-# incremental route of 1,871 nets was still in its maze rounds after 35 minutes (first
-# try of r14, with the wires kept). The extraction above has already been read, so the
-# repairs below still see the routed parasitics.
+# wires
+# Every signal wire goes here, after the extraction has been read, and the design is
+# routed again below from a new global route, as up to r12. Keeping the first route's
+# guides for the nets that the ECO leaves alone was tried three ways in r14, and none
+# routed: with the wires kept the incremental global route was still in its maze rounds
+# after 35 minutes; with the guides loaded before -start_incremental the changed nets
+# were routed on an empty grid and the detailed route did not converge (916 markers in
+# the middle of the L after 12 rounds); with them loaded after it the router stopped on
+# GRT-0183 (heap underflow in 3D maze routing) on a four-pin net there
+# (runs/r14_routed_eco.rst).
 set unwired 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -60,18 +57,6 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: $unwired nets unwired"
-set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.0
-# -start_incremental sets up the router's grid afresh, which drops any routes loaded
-# before it, so the guides are loaded after it. Loaded first, the changed nets were
-# routed on an empty grid, straight through the crowded middle of the L, and the
-# detailed route still had 916 markers there after 12 rounds (second try of r14; the
-# first route had none after 9). Loaded after it, the grid holds the first route's
-# usage (M2 34.5%, M3 40.9% in a test on r12's route).
-global_route -start_incremental
-if {![grt::have_routes]} {
-    error "5_2_routed.odb holds no global routes"
-}
 
 set before_master [dict create]
 set before_place [dict create]
@@ -261,7 +246,7 @@ foreach inst $locked {
 check_placement -verbose
 
 # nets that changed
-# Counted for the record: the incremental global route finds them itself.
+# Counted for the record.
 set moved_cells 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -281,16 +266,14 @@ foreach net [$block getNets] {
 }
 puts "eco: $moved_cells cells new, resized or moved; $changed_nets nets new or with other pins"
 
-# Overflow that is left goes to the detailed router, whose markers judge the result,
-# rather than stopping the stage (GRT-0116).
-global_route -end_incremental -allow_congestion -congestion_iterations 30 -verbose \
+# global and detailed route, with the global-route stage's settings
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.0
+global_route -congestion_iterations 30 -verbose \
     -congestion_report_file $flow_build/reports/5_3_hold_congestion.rpt
 estimate_parasitics -global_routing
-report_slacks "incremental global route"
+report_slacks "global route"
 
-# detailed route on the guides
-# Every net is routed again by the detailed router, each on its guide from the first
-# global route unless the ECO changed it.
 file mkdir $flow_build/reports
 detailed_route -save_guide_updates -verbose 1 -droute_end_iter 16 \
     -output_drc $flow_build/reports/5_3_hold_drc.rpt -drc_report_iter_step 10
