@@ -465,7 +465,9 @@ WINDOW_DEPTH 512.
        routed, extracted database inside make route (292 delay chains).
      - Hold at FF extracted before and after the hold stage (r11: -21.5
        and -23.1 ps, the stage routing the whole design again), and the
-       sign-off run of r11
+       sign-off run of r11. r14 tried keeping the first route's guides
+       three ways, and none of them routed; its full route then read -34.0
+       ps (runs/r14_routed_eco.rst)
      - Open: hold still negative at FF
    * - N4
      - serious
@@ -507,9 +509,13 @@ WINDOW_DEPTH 512.
        in its fenced pass (88 s at 8 threads in r10, against 28 minutes);
        the unfenced second pass adds about four minutes.
      - CI runs in clean clones with an empty HOME (24 minutes at commit
-       8a8cc67, the mutant check alone 20.6 minutes)
+       8a8cc67, the mutant check alone 20.6 minutes). From 0b50c03 the mutant
+       check runs in a branch of its own, with the unit benches, the reset
+       check and the script tests beside it: 23.3 minutes (1,395 s), the
+       mutant check taking 1,392 s of it while the r14 flow ran beside it on
+       8 threads
      - Open: CI above the 20-minute aim, bound by the mutant check at one
-       core
+       core (at six it once stopped on its own proof file)
    * - N9
      - minor
      - Three mutants survived: a clock gate held open and two on PRDATA.
@@ -527,8 +533,11 @@ WINDOW_DEPTH 512.
        slew violation after timing repair on estimates and the worst pin of
        sign-off's electrical check (0.54 ns).
      - scan_mode freed for the slew repair, as scan_en already was.
-     - Timing repair of r13 (no violation left on estimates)
-     - Fixed in flow/timing_repair.tcl; no routed figure yet
+     - Timing repair of r13 (no violation left on estimates); the same
+       release on the extracted parasitics in r14's ECO stage
+       (runs/r14_routed_eco.rst)
+     - Fixed in flow/timing_repair.tcl; no routed figure of it yet, since
+       r14 started from r12's route
    * - N11
      - moderate
      - Slew met on placement estimates misses after routing: 587 pins on
@@ -537,9 +546,11 @@ WINDOW_DEPTH 512.
      - repair_design on the extracted parasitics in the hold stage (611 to
        7 in a test on r12's route, 561 to 4 in r13), at about 15 ps of setup
        on estimates.
-     - runs/r13_slew_and_notch.rst
-     - Open: r13 was killed in its detailed route, so there is no routed
-       figure, and the change is not in the flow
+     - runs/r13_slew_and_notch.rst; r14's ECO stage on r12's route (611 to
+       7 on the extraction, 569 buffers; 52 after the full route that
+       followed)
+     - Open: r14 also made setup, hold and routing worse (64 markers), so
+       it is not in the flow; runs/r14_trial.patch
    * - N12
      - moderate
      - The notch's routing obstructions start 0.1 um inside its faces, which

@@ -31,15 +31,19 @@ r12   release run of 2af7901 (release    GDS, sign-off,   -33.6     -0.19      -
       1.0), r11's flow                     --release
 r13   trial on r12's tree: scan_mode in    hold stage,      -64.4     -0.65      -22.2     0          1     --
       slew repair, notch inset 0.036 um    killed           (routed)             (routed)
+r14   routed ECO on r12's route: slew      ECO stage,       -36.8     -2.43      -34.0     0          64    --
+      and setup sizing on extraction,      not kept         (routed)             (routed)
+      clock buffer, full route again
 ===== ==================================== ================ ========= ========== ========= ========== ===== ===========
 
 Records: r01_first_synthesis.rst, r02_placement_ready_paths.rst,
 r03_placement_closed.rst, r04_clock_first_pass.rst, r05_clock_passes.rst (with
 r06's clock tree and runs/r06_clock_report.txt), r06_first_full_pass.rst,
 r07_routed_pass.rst (with r07_clock_report.txt), r08_eco.rst,
-r10_congestion_and_clock.rst, r11_release.rst, r12_release.rst and
-r13_slew_and_notch.rst. r13's figures are the hold stage's own, on its
-routed and extracted input, before it was killed. r10's figures are from
+r10_congestion_and_clock.rst, r11_release.rst, r12_release.rst,
+r13_slew_and_notch.rst and r14_routed_eco.rst. r13's figures are the hold stage's own, on its
+routed and extracted input, before it was killed; r14's are its ECO stage's own after
+its full route, extracted. r10's figures are from
 placement estimates after timing repair.
 From r06 on, setup and hold are with the built tree (propagated clocks): the
 r06 row gives setup at SS at global route and hold at FF after repair, and

@@ -47,9 +47,27 @@ Open, with the cause and the attempts in the runs named:
 | Router markers | 4 at the notch corner | the notch's obstructions stand 0.1 um inside its faces and wires use that strip (r13) |
 | Insertion, skew | 443.5 ps, 96.3 ps | leaf trees of about 140 ps below each gate; regions, gate clones and SRAM buffers tried (r10, r11) |
 
-Commits after v1.0 carry changes measured only in trial r13 (scan_mode in the
-slew repair) and the clock-gating check report; no release run has been made
-of them.
+Commits after v1.0 carry changes measured only in trials: r13 (scan_mode in
+the slew repair) and the clock-gating check report. No release run has been
+made of them.
+
+Trial r14 (runs/r14_routed_eco.rst, runs/r14_routed.png) ran an ECO stage
+on r12's route:
+
+- It repaired slew and sized for setup on the extracted parasitics (611 to 7
+  slew violations; setup from -57.4 to +6.9 ps with 19 cells) and gave
+  u_port2.tick_seen a clock buffer.
+- Keeping the first route's guides for the unchanged nets failed in three
+  ways. The full route that followed read -36.8 ps of setup, -34.0 ps of
+  hold at FF, 52 slew violations and 64 router markers in the middle of the
+  L on the project's extraction. Sign-off's electrical group read 42 pins
+  over at SS. Its clocks group passed the clock slew but missed the
+  port-register arrival (70.5 ps against 62.5).
+- It is therefore not in the flow: main's ECO stage is release 1.0's, and
+  the trial's stage is kept as runs/r14_trial.patch.
+
+CI runs the mutant check in a branch of its own from commit 0b50c03: 23.3
+minutes in a clean clone with an empty HOME, against the aim of 20.
 
 ## Targets and results
 
