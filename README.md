@@ -52,7 +52,8 @@ the slew repair) and the clock-gating check report. No release run has been
 made of them.
 
 Trial r14 (runs/r14_routed_eco.rst, runs/r14_routed.png) ran an ECO stage
-on r12's route:
+on r12's route. The repair figures are the same in the stages of d1288e6 and
+07b4230, and the routed and sign-off figures come from 07b4230's:
 
 - It repaired slew and sized for setup on the extracted parasitics (611 to 7
   slew violations; setup from -57.4 to +6.9 ps with 19 cells) and gave
@@ -66,8 +67,9 @@ on r12's route:
 - It is therefore not in the flow: main's ECO stage is release 1.0's, and
   the trial's stage is kept as runs/r14_trial.patch.
 
-CI runs the mutant check in a branch of its own from commit 0b50c03: 23.3
-minutes in a clean clone with an empty HOME, against the aim of 20.
+CI runs the mutant check in a branch of its own from commit 0b50c03. CI of
+that commit took 23.3 minutes in a clean clone with an empty HOME, against
+the aim of 20.
 
 ## Targets and results
 
