@@ -1,8 +1,24 @@
-# Hold ECO: delay chains on the hold endpoints that repair left, judged on the extracted
-# parasitics of the detailed route
+# Routed ECO, first of three sessions: slew, setup sizing, clock sinks far from their
+# leaf buffer, and delay chains on the hold endpoints that repair left, all judged on the
+# extracted parasitics of the detailed route
 #
-# Reads 5_2_routed.odb (routed, before the fillers) and writes 5_3_hold.odb, routed
-# again and filled, which the final stage reads. Run with FLOW_CORNERS="slow fast".
+# Reads 5_2_routed.odb (routed, before the fillers) and writes 5_3_eco.odb, in which
+# every net that the ECO leaves alone keeps the first route's guides, and every net that
+# it changed has lost its wires and guides; their names go to 5_3_eco_nets.txt. The
+# second session (flow/eco_guides.tcl) gives those nets guides from a global route of
+# the whole design, and the third (flow/eco_route.tcl) routes every net in detail on
+# its guide.
+# Run with FLOW_CORNERS="slow fast".
+#
+# Until r12 this stage routed the whole design again from a new global route. That moved
+# every net's slack: hold at FF came back from -2.1 ps after the chains to -23.1 ps on
+# the project's extraction (runs/r12_release.rst), and in r14 the same full route undid
+# a setup repair of -57.4 to +6.9 ps (runs/r14_routed_eco.rst). r14's three tries at an
+# incremental global route over the first route's guides failed (maze rounds over 35
+# minutes with the wires kept, changed nets routed on an empty grid with the guides
+# loaded before -start_incremental, GRT-0183 with them loaded after it), so the global
+# router is no longer asked to route incrementally: it routes the whole design in a
+# scratch session, and only the changed nets' guides are taken from it.
 
 source flow/setup.tcl
 source flow/slacks.tcl
@@ -17,9 +33,9 @@ set dbu [$block getDbUnitsPerMicron]
 puts "[rename_clashing_nets $block] nets renamed"
 
 # extracted timing
-# The placement estimate comes first, so that the edits below can estimate the nets
-# that they make, and the extracted parasitics then replace it for every other net.
-# No repair command runs here: repair_timing estimates every net again when it starts.
+# No estimate is loaded yet: repair_design and repair_timing then work on the extracted
+# parasitics as they stand (EST-0027), where with an estimate loaded they would estimate
+# every net again.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set spef $flow_build/5_3_hold_input.spef
@@ -27,25 +43,144 @@ write_spef $spef
 set ::clock_tree_built 1
 read_constraints constraints/samburu_rpe_func.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 foreach corner $flow_corners {
     read_spef -corner $corner $spef
 }
 report_slacks "routed, extracted"
-unset_case_analysis [get_ports scan_en]
-report_slacks "routed, extracted, scan_en free"
 
-set before [dict create]
+set before_master [dict create]
+set before_place [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
+    dict set before_master [$inst getName] [[$inst getMaster] getName]
+    dict set before_place [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set before_nets [$net getName] [net_pins $net]
+}
+
+# the clock gates
+# They are dont_touch from the timing-repair stage on; their SE pins sit on scan_en and
+# are released for the slew repair, as in that stage.
+set gates {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] && [string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+
+# slew and capacitance on the extracted parasitics
+# The only slew repair before this ran on placement estimates, and r12 was left with 498
+# pins over 0.32 ns at SS, mostly the loads of BUFx2 cells with ten loads over about
+# 76 um that had met the limit on the estimate (runs/r13_slew_and_notch.rst). scan_en
+# and scan_mode are released so that their nets are repaired too; repair_design leaves a
+# constant net alone.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+puts "eco: slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count] before repair"
+foreach inst $gates {
+    $inst setDoNotTouch 0
+}
+repair_design -max_wire_length 120 -slew_margin 20 -cap_margin 10
+foreach inst $gates {
+    $inst setDoNotTouch 1
+}
+puts "eco: slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count] after repair"
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+report_slacks "after slew repair"
+
+# setup by sizing
+# Cells are resized and swapped to a faster threshold flavour on the extracted
+# parasitics; no buffer is added or removed and no gate is cloned, so every net keeps
+# its wire and its extraction.
+repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+    -repair_tns 100
+report_slacks "after setup sizing"
+
+# placement estimate for the new nets
+# The estimate covers the nets that the slew repair made and the edits below will make,
+# and the extraction is read again for the rest.
+estimate_parasitics -placement
+foreach corner $flow_corners {
+    read_spef -corner $corner $spef
+}
+report_slacks "new nets estimated"
+
+# clock sinks far from their leaf buffer
+# A leaf net of the free-running branch reached one flop 135 um away
+# (u_port2.tick_seen, placed level with its tick_en pin), and its clock pin came to
+# 106.6 ps of slew at TT against 60 (r12); the next farthest flop, 71 um from its leaf
+# buffer, passed. Each register clock pin more than 100 um from its net's driver gets a
+# buffer half way, on a net of its own. insert_buffer refuses
+# clock nets (RSZ-3003), so the cells are made with odb as in the clock-tree stage.
+set far_limit [expr {100 * $dbu}]
+set clock_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+set far_sinks 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found dx dy
+    if {!$found} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+        lassign [$iterm getAvgXY] found sx sy
+        if {!$found} continue
+        set distance [expr {abs($sx - $dx) + abs($sy - $dy)}]
+        if {$distance <= $far_limit} continue
+        set name eco_clock_$far_sinks
+        set buffer [odb::dbInst_create $block $clock_buffer_master $name]
+        $buffer setLocation [expr {($sx + $dx) / 2}] [expr {($sy + $dy) / 2}]
+        $buffer setPlacementStatus PLACED
+        set sink_net [odb::dbNet_create $block ${name}_net]
+        $sink_net setSigType CLOCK
+        $iterm disconnect
+        $iterm connect $sink_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $sink_net
+        puts [format "eco: clock sink %s/%s %.1f um from %s, buffer %s half way" \
+            [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {$distance / double($dbu)}] \
+            [[$driver getInst] getName] $name]
+        incr far_sinks
+    }
+}
+puts "eco: $far_sinks clock sinks buffered"
+if {$far_sinks > 0} {
+    estimate_parasitics -placement
+    foreach corner $flow_corners {
+        read_spef -corner $corner $spef
+    }
+    report_slacks "after the clock sink buffers"
 }
 
 # delay chains
-# On r08 the worst hold endpoints are target-port inputs captured by late leaf buffers, with
-# hundreds of picoseconds of setup slack. Each short endpoint gets a chain of HB4 delay
-# cells in front of its pin, one cell for each 40 ps missing with 10 ps to spare (about
-# 42 ps a cell at FF), where its setup slack keeps 20 ps after 130 ps a cell at SS (95
-# to 146 ps were seen at SS, depending on the load).
+# scan_en is free here so that shift paths are judged too. On r08 the worst hold
+# endpoints were target-port inputs captured by late leaf buffers, with hundreds of
+# picoseconds of setup slack. Each short endpoint gets a chain of HB4 delay cells in
+# front of its pin, one cell for each 40 ps missing with 10 ps to spare (about 42 ps a
+# cell at FF), where its setup slack keeps 20 ps after 130 ps a cell at SS (95 to 146 ps
+# were seen at SS, depending on the load).
+unset_case_analysis [get_ports scan_en]
+report_slacks "scan_en free"
 set chain_cell [lindex [get_lib_cells HB4xp67_ASAP7_75t_R] 0]
 set short_pins [lmap path_end [find_timing_paths -path_delay min -group_path_count 20000 \
     -endpoint_path_count 1 -slack_max -1.0] { $path_end pin }]
@@ -75,68 +210,70 @@ foreach pin $short_pins {
     incr chains
 }
 puts "eco: [llength $short_pins] short endpoints, $chains delay chains of $chain_cells cells, $short_of_setup left for want of setup slack"
-
 report_slacks "after the chains, new nets estimated"
 
-# With no chain to place the route stands as it is; otherwise the new cells are placed
-# and the design is routed again.
-if {$chain_cells > 0} {
-    # incremental placement
-    # Every cell that was there before is locked, so that only the new cells move.
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+# incremental placement
+# Every cell that was there before, at its old size, is locked, so that only the new and
+# the resized cells move.
+set changed_cells 0
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_master $name] && [dict get $before_master $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
+    } else {
+        incr changed_cells
     }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-
-    # routing again
-    # Kept wires beside new cells broke the detailed route's connectivity in the first
-    # ECO's fourth try (r08), so every signal net is routed again.
-    set unwired 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr unwired
-        }
-    }
-    puts "eco: $unwired nets unwired"
-    set_global_routing_layer_adjustment M2-M5 0.25
-    set_global_routing_layer_adjustment M6-M7 0.0
-    global_route -congestion_iterations 30 -verbose \
-        -congestion_report_file $flow_build/reports/5_3_hold_congestion.rpt
-    estimate_parasitics -global_routing
-    report_slacks "global route"
-
-    file mkdir $flow_build/reports
-    detailed_route -save_guide_updates -verbose 1 -droute_end_iter 16 \
-        -output_drc $flow_build/reports/5_3_hold_drc.rpt -drc_report_iter_step 10
 }
-write_db $flow_build/5_3_hold_routed.odb
-
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
-    FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
-global_connect
-check_supply_pins
+puts "eco: $changed_cells cells new or resized"
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-write_db $flow_build/5_3_hold.odb
 
-# routed result, extracted
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_build/5_3_hold.spef
-foreach corner $flow_corners {
-    read_spef -corner $corner $flow_build/5_3_hold.spef
+# nets that changed
+# A net is changed when it is new, when its pins are not the ones it had, or when one
+# of its cells is new, resized or moved. It loses its wires and its guides; every other
+# net keeps both, and with them its extracted parasitics.
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_master $name]
+            || [dict get $before_master $name] ne [[$inst getMaster] getName]
+            || [dict get $before_place $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+        dict set moved $name 1
+    }
 }
-set_case_analysis 0 [get_ports scan_en]
-report_slacks "hold ECO routed, extracted"
-unset_case_analysis [get_ports scan_en]
-report_slacks "hold ECO routed, extracted, scan_en free"
+set changed_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set changed [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
+    if {!$changed} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $moved [[$iterm getInst] getName]]} {
+                set changed 1
+                break
+            }
+        }
+    }
+    if {!$changed} continue
+    lappend changed_nets $name
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    $net clearGuides
+}
+puts "eco: [dict size $moved] cells new, resized or moved; [llength $changed_nets] nets new or changed, unwired"
+set out [open $flow_build/5_3_eco_nets.txt w]
+foreach name $changed_nets {
+    puts $out [list $name]
+}
+close $out
+write_db $flow_build/5_3_eco.odb

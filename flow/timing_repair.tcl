@@ -92,13 +92,10 @@ puts "$port_buffers port buffers"
 # scan_en is a constant in the functional mode, and repair_design leaves a constant net
 # alone, which left it at 0.51 ns of slew (r07). It is freed for this repair, and the
 # clock gates, dont_touch since the start of this stage, are released so that their SE
-# pins can be buffered too (ODB-1211 otherwise). scan_mode is freed as well, since its
-# inverter drove nine loads over 230 um at 0.69 ns, the only slew violation left by this
-# stage on estimates (r12) and the worst in sign-off (0.54 ns, r11). The 20% slew margin
-# covers the gap between placement estimates and extraction that r08 showed on these
-# nets (0.38 ns extracted where the estimate had met 0.32).
+# pins can be buffered too (ODB-1211 otherwise). The 20% slew margin covers the gap
+# between placement estimates and extraction that r08 showed on these nets (0.38 ns
+# extracted where the estimate had met 0.32).
 unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports scan_mode]
 set gates {}
 foreach inst [$block getInsts] {
     if {[$inst isDoNotTouch] && [string match ICG* [[$inst getMaster] getName]]} {

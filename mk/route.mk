@@ -12,7 +12,8 @@ route_common := flow/setup.tcl flow/slacks.tcl constraints/samburu_rpe_func.sdc
 timing_repair_stamp := $(call route_stamp,timing_repair,$(route_common) flow/timing_repair.tcl)
 global_route_stamp := $(call route_stamp,global_route,$(route_common) flow/global_route.tcl)
 detail_route_stamp := $(call route_stamp,detail_route,flow/setup.tcl flow/detail_route.tcl)
-hold_stamp := $(call route_stamp,hold,$(route_common) flow/net_names.tcl flow/eco_hold.tcl)
+hold_stamp := $(call route_stamp,hold,$(route_common) flow/net_names.tcl flow/eco_hold.tcl \
+	flow/eco_guides.tcl flow/eco_route.tcl)
 final_stamp := $(call route_stamp,final,flow/setup.tcl flow/net_names.tcl flow/final.tcl constraints/samburu_rpe_shift.sdc)
 two_corners := FLOW_CORNERS="slow fast" CLOCK_BUILD=$(route_clock_dir)
 
@@ -35,10 +36,14 @@ $(route_flow_dir)/5_1_global_route.odb: $(route_flow_dir)/4_2_timing_repair.odb 
 $(route_flow_dir)/5_2_detail_route.odb: $(route_flow_dir)/5_1_global_route.odb $(detail_route_stamp)
 	$(call run_stage,flow/detail_route.tcl,5_2_detail_route)
 
-# The hold ECO reads the routed database from before the fillers (5_2_routed.odb), which
-# the detailed-route stage writes with 5_2_detail_route.odb.
+# The routed ECO reads the routed database from before the fillers (5_2_routed.odb), which
+# the detailed-route stage writes with 5_2_detail_route.odb. It runs in three sessions:
+# the repairs on the extraction, a scratch global route for the guides of the nets that
+# they changed, and the detailed route of every net on its guide.
 $(route_flow_dir)/5_3_hold.odb: $(route_flow_dir)/5_2_detail_route.odb $(hold_stamp)
-	$(call run_stage,flow/eco_hold.tcl,5_3_hold,$(two_corners))
+	$(call run_stage,flow/eco_hold.tcl,5_3_hold_eco,$(two_corners))
+	$(call run_stage,flow/eco_guides.tcl,5_3_hold_guides)
+	$(call run_stage,flow/eco_route.tcl,5_3_hold,$(two_corners))
 
 $(route_flow_dir)/6_final.odb: $(route_flow_dir)/5_3_hold.odb $(final_stamp)
 	$(call run_stage,flow/final.tcl,6_final)
