@@ -25,11 +25,13 @@ help:
 	@echo "               the trunk report and the hand-off views read back"
 
 # sign-off groups that need only the sources
-# One core: at six, the command's mutant check stopped once with FileNotFoundError on its
-# own proofs/proof.json (CI of e76a0e5), which parallel proofs sharing that file would
-# explain. At one core it took 17 minutes, less than the flow beside it.
+# Three cores. At six, the command's mutant check stopped once with FileNotFoundError on
+# its own proofs/proof.json (CI of e76a0e5), which parallel proofs sharing that file
+# would explain. At one core these groups took 1,411 s of CI's 1,413 (CI of 9969679), so
+# they bounded CI; at three they took 516 s and 416 s in two runs in a clean clone of
+# 5f604e8, both passing, with the flow running beside them.
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) -j 1 --only lock,design,bench,mutants,coverage --out build/signoff_ci
+	signoff run $(SIGNOFF_CONFIG) -j 3 --only lock,design,bench,mutants,coverage --out build/signoff_ci
 
 sim:
 	bash tb/run.sh
@@ -42,9 +44,9 @@ script-tests:
 	bash tests/check_scripts.sh build/tests
 
 # The source checks and the flow run side by side; each fails the target on its own.
-# The sign-off command's mutant check runs at one core (see signoff-ci) and takes about 21
-# minutes, the longest branch, so the unit benches, the reset check and the script tests
-# run beside it rather than after it (CI of 8a8cc67: 24 minutes with them after it).
+# The sign-off command's mutant check runs at three cores (see signoff-ci) in a branch of
+# its own, and the unit benches, the reset check and the script tests run beside it
+# rather than after it (CI of 8a8cc67: 24 minutes with them after it).
 ci:
 	$(MAKE) --no-print-directory signoff-ci > build/ci_signoff.log 2>&1 & checks=$$!; \
 	$(MAKE) --no-print-directory unit xcheck script-tests > build/ci_sources.log 2>&1 & sources=$$!; \
