@@ -507,15 +507,20 @@ WINDOW_DEPTH 512.
      - CI took 33 minutes, 28 of them in global placement.
      - Global placement without the routability and timing-driven modes
        in its fenced pass (88 s at 8 threads in r10, against 28 minutes);
-       the unfenced second pass adds about four minutes.
+       the unfenced second pass adds about four minutes. The sign-off
+       command's mutant check, then the longest branch, in a branch of its
+       own at three cores.
      - CI runs in clean clones with an empty HOME (24 minutes at commit
        8a8cc67, the mutant check alone 20.6 minutes). From 0b50c03 the mutant
        check runs in a branch of its own, with the unit benches, the reset
        check and the script tests beside it: 23.3 minutes (1,395 s), the
        mutant check taking 1,392 s of it while the r14 flow ran beside it on
-       8 threads
-     - Open: CI above the 20-minute aim, bound by the mutant check at one
-       core (at six it once stopped on its own proof file)
+       8 threads. From fa57925 the check runs at three cores: CI of that commit
+       took 826 s (13.8 minutes) in a clean clone with an empty HOME, the
+       mutant check 525 s of it, with the r15 flow running beside it on 8
+       threads
+     - Fixed: CI under the 20-minute aim (the check has not stopped on its
+       proof file at three cores in three runs)
    * - N9
      - minor
      - Three mutants survived: a clock gate held open and two on PRDATA.
