@@ -34,6 +34,10 @@ r13   trial on r12's tree: scan_mode in    hold stage,      -64.4     -0.65     
 r14   routed ECO on r12's route: slew      ECO stage,       -36.8     -2.43      -34.0     0          64    --
       and setup sizing on extraction,      not kept         (routed)             (routed)
       clock buffer, full route again
+r15   clean make signoff of fa57925: ECO   GDS, sign-off    -11.2     -0.01      -8.5      0          1     18,148
+      on the first route's guides
+r16   trial on r15's route: SPEF before    ECO stage, not   +0.9      0.0        -1.9      0          16    --
+      SDC, setup and hold margins          kept             (routed)             (routed)
 ===== ==================================== ================ ========= ========== ========= ========== ===== ===========
 
 Records: r01_first_synthesis.rst, r02_placement_ready_paths.rst,
@@ -41,9 +45,9 @@ r03_placement_closed.rst, r04_clock_first_pass.rst, r05_clock_passes.rst (with
 r06's clock tree and runs/r06_clock_report.txt), r06_first_full_pass.rst,
 r07_routed_pass.rst (with r07_clock_report.txt), r08_eco.rst,
 r10_congestion_and_clock.rst, r11_release.rst, r12_release.rst,
-r13_slew_and_notch.rst and r14_routed_eco.rst. r13's figures are the hold stage's own, on its
-routed and extracted input, before it was killed; r14's are its ECO stage's own after
-its full route, extracted. r10's figures are from
+r13_slew_and_notch.rst, r14_routed_eco.rst and r15_clean_eco.rst (with r16). r13's figures are the hold stage's own, on its
+routed and extracted input, before it was killed; r14's and r16's are their ECO stage's own after
+the route, extracted. r10's figures are from
 placement estimates after timing repair.
 From r06 on, setup and hold are with the built tree (propagated clocks): the
 r06 row gives setup at SS at global route and hold at FF after repair, and
