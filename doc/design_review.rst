@@ -467,7 +467,11 @@ WINDOW_DEPTH 512.
        and -23.1 ps, the stage routing the whole design again), and the
        sign-off run of r11. r14 tried keeping the first route's guides
        three ways, and none of them routed; its full route then read -34.0
-       ps (runs/r14_routed_eco.rst)
+       ps (runs/r14_routed_eco.rst). r15 (one make signoff of fa57925)
+       routes every net again on the first route's guides: -8.5 ps at FF
+       in sign-off, 13 endpoints, all unchained ones near 0 ps at the
+       selection; trial r16 with a margin of +10 ps read -1.9 ps on its own
+       extraction (runs/r15_clean_eco.rst)
      - Open: hold still negative at FF
    * - N4
      - serious
@@ -541,8 +545,8 @@ WINDOW_DEPTH 512.
      - Timing repair of r13 (no violation left on estimates); the same
        release on the extracted parasitics in r14's ECO stage
        (runs/r14_routed_eco.rst)
-     - Fixed in flow/timing_repair.tcl; no routed figure of it yet, since
-       r14 started from r12's route
+     - Fixed: released in the ECO stage on the extraction; r15's sign-off
+       has no slew miss on the scan_mode net
    * - N11
      - moderate
      - Slew met on placement estimates misses after routing: 587 pins on
@@ -554,8 +558,8 @@ WINDOW_DEPTH 512.
      - runs/r13_slew_and_notch.rst; r14's ECO stage on r12's route (611 to
        7 on the extraction, 569 buffers; 52 after the full route that
        followed)
-     - Open: r14 also made setup, hold and routing worse (64 markers), so
-       it is not in the flow; runs/r14_trial.patch
+     - In the flow from de66e68: r15's sign-off reads 24 pins at SS (498
+       in r12), all scan_en SE pins of port 2's registers, the worst on one net of 80 loads; still open
    * - N12
      - moderate
      - The notch's routing obstructions start 0.1 um inside its faces, which
@@ -564,9 +568,10 @@ WINDOW_DEPTH 512.
        in that strip at the obstruction's corner.
      - Obstructions closer to the faces. One inset of 0.036 um on every
        layer left one marker (r13); an inset for each face and layer is the
-       next attempt.
-     - runs/r13_slew_and_notch.rst
-     - Open
+       next attempt. Not tried again: r15's ECO route left no marker at
+       the notch, and trial r16's left three there.
+     - runs/r13_slew_and_notch.rst, runs/r15_clean_eco.rst
+     - Open for the notch's strip; r15's one marker lies elsewhere
    * - N13
      - minor
      - The worst clock-gating check of each regional gate had no record.
@@ -575,6 +580,16 @@ WINDOW_DEPTH 512.
      - runs/r12_gate_checks.txt: worst setup +644.2 ps, worst hold +167.1 ps
        at FF, SE untimed in both modes
      - Fixed
+   * - N14
+     - moderate
+     - The ECO read its SDC before its SPEF, so at_mean_arrival chose the
+       port budgets' reference register without wire parasitics, and the
+       stage judged port paths against other budgets than sign-off's
+       (setup -1.3 ps in the stage, -11.2 ps in sign-off, r15).
+     - SPEF read before the SDC in the ECO's sessions (runs/r16_trial.patch).
+     - Scratch reading of r15's database in sign-off's order (-11.1 ps, hold
+       TNS -25.4 ps, sign-off's figures); trial r16 (setup +0.9 ps)
+     - Open: in the trial patch, not yet in a make signoff
 
 The review also checked these without finding a fault: the 30% notch and the
 macro area, pin counts against edge lengths, the enable hop to the regional

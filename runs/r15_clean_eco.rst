@@ -167,9 +167,10 @@ mean at SS against 62.5. Shift mode gave the same slack and slew lines.
   extraction gives -11.1 ps and hold TNS -25.4 ps, sign-off's figures
   (scratch reading, not part of the flow). Hold: the 13 endpoints are the
   unchained ones of the section above.
-- Electrical: the 24 pins at SS are SE pins on one scan_en net in port 2
-  (net2469, 80 loads in a 10 x 21 um box, driven by the BUFx24 wire2470 of
-  the placement's repair). Not traced further.
+- Electrical: the 24 pins at SS (27 at FF) are all scan_en SE pins of
+  port 2's registers; the worst is on net2469 (80 loads in a 10 x 21 um
+  box, driven by the BUFx24 wire2470 of the placement's repair). Not
+  traced further.
 - Routing: the one marker of the ECO route; none at the notch.
 
 Own checks (build/own_checks/summary.txt): floorplan rules, utilization of

@@ -9,105 +9,87 @@ software to read over APB. It is one flat ASAP7 block with 17 SRAM macros, an
 L-shaped outline around the neighbouring DDR5 controller, and six regional
 clock gates, built for 800 MHz at the slow corner.
 
-![Routed layout of r12, the release run](runs/r12_release_routed.png)
+![Routed layout of r15](runs/r15_routed.png)
 
-The picture shows the routed design of r12: port 0 to port 3 in red, orange,
+The picture shows the routed design of r15: port 0 to port 3 in red, orange,
 green and blue, the scoreboard in purple, log fetch in brown, the divergence
 log and registers in pink, other cells in grey and the 17 macros as frames.
 The controller's notch is the empty north-east corner.
 
 ## Status
 
-**Release 1.0 is commit 2af7901 (tag v1.0), and it is not signed off.** Its
-release run is r12 (runs/r12_release.rst): one `make signoff` from a clean
-checkout with an empty build folder, 268 minutes, which built every stage from
-the sources to GDS and the hand-off views, ran the sign-off command with
-every check, the own checks, the trunk report and the read-back of every
-view. Its figures below name r12, and they equal r11's exactly, since r12 ran
-the same flow at the same thread counts.
+**The design is not signed off.** Release 1.0 is commit 2af7901 (tag v1.0,
+release run r12, runs/r12_release.rst). The latest full run is r15
+(runs/r15_clean_eco.rst): one `make signoff` of commit fa57925 in a clean
+clone with an empty build folder, 277 minutes, with the ECO stage of
+de66e68, which routes again on the first route's guides. Main's flow is
+r15's; later commits change only documents and records.
 
-- Sign-off run of `make signoff`: **SIGNOFF OPEN**, 26 checks passed, open
-  routing, slack, clocks and electrical (each in signoff/pending with its
-  cause).
-- `signoff run --release` on the same build: **SIGNOFF FAIL** on the same
-  four groups. The release bars allow no pending item, so it cannot pass
-  while any remain.
-- Own checks: trunk latency and spread, gated share, SLVT share,
+- Sign-off run of r15: **SIGNOFF FAIL**, 26 checks passed, open slack,
+  electrical and routing, and clocks failed only because its pending row
+  had nothing left under it (every clock item passed; the row is removed).
+- Own checks of r15: trunk latency and spread, gated share, SLVT share,
   utilization of the L, floorplan rules, scan shift through all nine chains
   and the four-state reset check are met; insertion and skew are missed.
 
-Open, with the cause and the attempts in the runs named:
+Open, with the cause (signoff/pending) and the runs:
 
-| Item | r12 figure | Cause and next step |
+| Item | r15 figure | Cause and next step |
 |---|---|---|
-| Setup at SS | -33.6 ps, 23 endpoints | port 0's table_tail to rec_loaded; the hold stage routes everything again and moves the slack (r11, r12) |
-| Hold at FF | -10.5 ps, 33 endpoints | the same full route after the hold chains, which were judged on the route before it |
-| Slew at SS | 498 pins up to 0.54 ns | the scan_mode inverter, left unrepaired as a constant (fixed in the flow after v1.0, not yet rerun), and nets that met the limit on estimates (r13) |
-| Clock pin slew at TT | 106.6 ps at u_port2.tick_seen | the flop stands 135 um from its free-running leaf buffer |
-| Router markers | 4 at the notch corner | the notch's obstructions stand 0.1 um inside its faces and wires use that strip (r13) |
-| Insertion, skew | 443.5 ps, 96.3 ps | leaf trees of about 140 ps below each gate; regions, gate clones and SRAM buffers tried (r10, r11) |
+| Setup at SS | -11.2 ps, 3 endpoints | port path tgt0_bvalid to u_port0.busy: the ECO read the SDC before the SPEF, so its port budgets counted from another register than sign-off's |
+| Hold at FF | -8.5 ps, 13 endpoints | endpoints near 0 ps left without a chain, which the route then moved by up to 7.6 ps |
+| Slew | 24 pins at SS up to 0.35 ns (27 at FF, 0.37 ns) | scan_en SE pins of port 2's registers, the worst on one net of 80 loads |
+| Router markers | 1 in the middle of the L | left after the ECO route's sixteenth round |
+| Insertion, skew | 450.7 ps, 105.8 ps | leaf trees of about 140 ps below each gate; regions, gate clones and SRAM buffers tried (r10, r11) |
 
-Commits after v1.0 carry changes measured only in trials: r13 (scan_mode in
-the slew repair) and the clock-gating check report. No release run has been
-made of them.
+Trial r16, seeded with r15's stages through the first detailed route, ran
+the ECO stage with the SPEF read first and margins for the route (15 ps of
+setup, chains below +10 ps of hold). On its own extraction it read setup
++0.9 ps at SS and hold -1.9 ps at FF, but its route left 16 markers, and no
+sign-off run was made of it. It is kept as runs/r16_trial.patch, not in the
+flow.
 
-Trial r14 (runs/r14_routed_eco.rst, runs/r14_routed.png) ran an ECO stage
-on r12's route. The repair figures are the same in the stages of d1288e6 and
-07b4230, and the routed and sign-off figures come from 07b4230's:
-
-- It repaired slew and sized for setup on the extracted parasitics (611 to 7
-  slew violations; setup from -57.4 to +6.9 ps with 19 cells) and gave
-  u_port2.tick_seen a clock buffer.
-- Keeping the first route's guides for the unchanged nets failed in three
-  ways. The full route that followed read -36.8 ps of setup, -34.0 ps of
-  hold at FF, 52 slew violations and 64 router markers in the middle of the
-  L on the project's extraction. Sign-off's electrical group read 42 pins
-  over at SS. Its clocks group passed the clock slew but missed the
-  port-register arrival (70.5 ps against 62.5).
-- It is therefore not in the flow: main's ECO stage is release 1.0's, and
-  the trial's stage is kept as runs/r14_trial.patch.
-
-CI runs the mutant check in a branch of its own from commit 0b50c03. CI of
-that commit took 23.3 minutes in a clean clone with an empty HOME, against
-the aim of 20.
+CI runs the sign-off command's source checks at three cores from commit
+fa57925: CI of that commit passed in 826 s (13.8 minutes) in a clean clone
+with an empty HOME.
 
 ## Targets and results
 
-All figures are from r12, the release run of commit 2af7901, unless the row
+All figures are from r15, the full run of commit fa57925, unless the row
 names another run. Clock figures are at SS, extracted, from
 scripts/clock_report.tcl; timing, electrical, IR and layout figures are the
 sign-off run's.
 
 | Target | Specification | Result | From | Status |
 |---|---|---|---|---|
-| Setup at SS, func | slack not negative | -33.6 ps, 23 endpoints | r12 sign-off | open |
-| Hold at every corner | slack not negative | -10.5 ps at FF, 33 endpoints | r12 sign-off | open |
+| Setup at SS, func | slack not negative | -11.2 ps, 3 endpoints | r15 sign-off | open |
+| Hold at every corner | slack not negative | -8.5 ps at FF, 13 endpoints | r15 sign-off | open |
 | Clock-gating checks of the six gates | slack not negative | worst setup +644.2 ps (SS), hold +167.1 ps (FF), both modes | r12, scripts/gate_checks.tcl | met |
-| Trunk delay to each regional gate | at most 160 ps | 130.7 to 147.7 ps, branch 135.5 ps | r12 | met |
-| Spread of the trunk delays | at most 25 ps | 17.1 ps | r12 | met |
-| Insertion delay | at most 350 ps | 443.5 ps | r12 | missed |
-| Skew over flop and SRAM clock pins | at most 80 ps | 96.3 ps | r12 | missed |
-| core_clk flops behind a regional gate | at least 90% | 98.96% (19,709 of 19,917) | r12 | met |
-| Port-register arrival from the mean | at most 62.5 ps | 55.8 ps at SS | r12 sign-off | met |
-| SLVT share | at most 32% of cells | 12.5% of 132,858 cells | r12 | met |
-| Utilization of the L | 53% to 65% | 60.9% routed | r12 | met |
+| Trunk delay to each regional gate | at most 160 ps | 130.7 to 149.4 ps, branch 136.8 ps | r15 | met |
+| Spread of the trunk delays | at most 25 ps | 18.6 ps | r15 | met |
+| Insertion delay | at most 350 ps | 450.7 ps | r15 | missed |
+| Skew over flop and SRAM clock pins | at most 80 ps | 105.8 ps | r15 | missed |
+| core_clk flops behind a regional gate | at least 90% | 98.96% (19,709 of 19,917) | r15 | met |
+| Port-register arrival from the mean | at most 62.5 ps | 59.3 ps at SS | r15 sign-off | met |
+| SLVT share | at most 32% of cells | 12.5% of 133,453 cells | r15 | met |
+| Utilization of the L | 53% to 65% | 61.0% routed | r15 | met |
 | Outline | die at most 88,960 um2 | 278 x 320 um, 88,960 um2 | r12 sign-off | met |
-| Static IR drop | at most 2.5% per rail | 1.59% VDD, 1.70% VSS | r12 sign-off | met |
+| Static IR drop | at most 2.5% per rail | 1.59% VDD, 1.67% VSS | r15 sign-off | met |
 | Global route overflow | none | 0 | r12 | met |
-| Detailed routing | no marker | 4 markers at the notch corner | r12 sign-off | open |
+| Detailed routing | no marker | 1 marker (M3 spacing to VDD) | r15 sign-off | open |
 | DRC, LVS | no class of error beyond a stock block's | drc and lvs pass | r12 sign-off | met |
 | GDS with the platform's layer map | streamed, cells as instances | streamed, no orphan cells, read back in KLayout | r12 | met |
-| Clock trees and clock slew | sign-off clocks | one pin at 106.6 ps of slew at TT against 60 | r12 sign-off | open |
-| Slew, capacitance, port buffers | sign-off electrical | 498 pins over 0.32 ns at SS | r12 sign-off | open |
-| Power, workload at TT | stated | 102.6 mW | r12 sign-off | -- |
+| Clock trees and clock slew | sign-off clocks | every item met, clock slew 54.8 ps at TT | r15 sign-off | met |
+| Slew, capacitance, port buffers | sign-off electrical | 24 pins over 0.32 ns at SS, 27 at FF | r15 sign-off | open |
+| Power, workload at TT | stated | 102.5 mW | r15 sign-off | -- |
 | Replay throughput, workload run | at least 0.99 log words a cycle | 1.000 | r12 sign-off (bench, goals) | met |
 | Size | 100,000 cells planned | 96,601 without buffers and ties (1.0647e5 in all); sign-off size passes, at most 150,000 | r12 sign-off | met |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 (survivors listed) | r12 sign-off | met |
 | Coverage | 90% of lines and branches | 99.2% of lines, 98.1% of branches | CI | met |
 | Clock-domain crossings | every crossing listed with its scheme | 6 of 6 | r12 sign-off | met |
 | Equivalence with the synthesized netlist | proved | 6 of 6, and rtl 6 of 6 | r12 sign-off | met |
-| Scan shift through every chain | every chain | 9 of 9 on the final netlist | r12 own checks | met |
-| Hand-off views | built and read back | every view read back at SS, TT and FF | r12 | met |
+| Scan shift through every chain | every chain | 9 of 9 on the final netlist | r15 own checks | met |
+| Hand-off views | built and read back | every view read back at SS, TT and FF | r15 | met |
 
 The table of runs is runs/runs.rst.
 
