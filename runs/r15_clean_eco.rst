@@ -218,8 +218,8 @@ readings above justify (runs/r16_trial.patch):
 Its first session read the first route at -11.8 ps of FF hold (TNS -328.0)
 instead of -21.5 ps (TNS -2,215.2): the port budgets had dominated the
 count. It put in 350 chains (21 endpoints left for want of setup slack) and
-changed 1,072 cells. After the detailed route (78 minutes; markers 48,731
-down to 16 after the sixteenth round), routed and extracted in sign-off's
+changed 1,072 cells. After the detailed route (third session 4,676 s at 8
+threads; markers 48,731 down to 16 after the sixteenth round), routed and extracted in sign-off's
 order::
 
     hold ECO routed, extracted       slow  setup WNS      0.9 TNS        0.0  hold WNS     11.6 TNS        0.0 ps
@@ -230,5 +230,7 @@ Setup is met and hold is within 2 ps on the project's extraction, but the
 route left 16 markers, 13 of them in the crowded box x 98 to 132, y 125 to
 137 um, and three at the notch's inner corner (138.6 to 139.0, 128 um). No
 sign-off run was made of r16, since the session had no time left for one.
-Main's flow stays r15's; the patch is the next attempt, with the markers in
+runs/r16_routed.png is the trial's 6_final.png (``make final`` ran after the
+stage; exit 0, 5,284 s in all). Main's flow stays r15's; the patch is the
+next attempt, with the markers in
 the crowded box to be cured first (the ECO's new cells there, as in r14).
