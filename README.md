@@ -51,7 +51,9 @@ flow.
 
 CI runs the sign-off command's source checks at three cores from commit
 fa57925: CI of that commit passed in 826 s (13.8 minutes) in a clean clone
-with an empty HOME.
+with an empty HOME, with r15 running beside it, and CI of b8df504 (whose
+later commits change only records) in 694 s (11.6 minutes) with nothing
+beside it.
 
 ## Targets and results
 
