@@ -1,6 +1,7 @@
-# Routed ECO, first of three sessions: slew, setup sizing, clock sinks far from their
-# leaf buffer, and delay chains on the hold endpoints that repair left, all judged on the
-# extracted parasitics of the detailed route
+# Routed ECO, first of three sessions: slew, setup sizing, clock sinks moved to another
+# leaf net of their branch, clock sinks far from their leaf buffer, and delay chains on
+# the hold endpoints that repair left, all judged on the extracted parasitics of the
+# detailed route
 #
 # Reads 5_2_routed.odb (routed, before the fillers) and writes 5_3_eco.odb, in which
 # every net that the ECO leaves alone keeps the first route's guides, and every net that
@@ -130,6 +131,148 @@ foreach corner $flow_corners {
 }
 report_slacks "new nets estimated"
 
+# clock sinks moved to another leaf net of their branch
+# Sign-off holds every core_clk register on a port path within 62.5 ps of the mean
+# clock arrival at SS. In r17 13 of 2242 missed it, worst u_port2.tick_seen at 65.1 ps
+# behind the buffer that the step below gave it, 129.7 um from its leaf buffer
+# (runs/r17_clean_eco.rst). A register clock pin that is either more than 100 um from
+# its leaf buffer or, on a port path, more than 50 ps from the mean here is moved to a
+# leaf net of the same branch (below the same regional gate, or the free-running
+# branch), whose buffer lies within 80 um and whose nearest clock pin, within 30 um of
+# the register, arrives closest to the mean. Each leaf net takes at most one such pin.
+# The margin of 12.5 ps below the limit allows for the route that follows. No cell moves.
+set core_mean [mean_clock_arrival core_clk slow]
+set leaf_nets [dict create]
+proc clock_leaf_walk {net branch} {
+    set has_flop 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set gclk [[$inst findITerm GCLK] getNet]
+            if {$gclk ne "NULL"} {
+                clock_leaf_walk $gclk [$inst getName]
+            }
+        } elseif {[string match BUF* $master]} {
+            set out [[$inst findITerm Y] getNet]
+            if {$out eq "NULL"} continue
+            set next $branch
+            if {[$inst getName] eq "clock_free_branch"} {
+                set next free
+            }
+            clock_leaf_walk $out $next
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[$inst getMaster] isSequential]} {
+            set has_flop 1
+        }
+    }
+    if {$has_flop && $branch ne "trunk"} {
+        dict set ::leaf_nets [$net getName] $branch
+    }
+}
+clock_leaf_walk [[$block findBTerm core_clk] getNet] trunk
+set port_registers [dict create]
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {![regexp {^scan_(en|mode)$} [get_full_name $port]]} {
+        lappend data_inputs $port
+    }
+}
+foreach pin [concat [sta::get_fanout -from $data_inputs -endpoints_only -flat] \
+        [sta::get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    set name [get_full_name $pin]
+    if {[string first / $name] < 0} continue
+    dict set port_registers [string range $name 0 [expr {[string last / $name] - 1}]] 1
+}
+proc clock_sink_arrival {iterm} {
+    set value [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+    if {![string is double -strict $value]} {
+        error "no clock arrival at [[$iterm getInst] getName]"
+    }
+    return $value
+}
+set leaf_driver [dict create]
+set leaf_sinks [dict create]
+set worst_port_offset 0.0
+set port_sinks 0
+dict for {name branch} $leaf_nets {
+    set net [$block findNet $name]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found dx dy
+            dict set leaf_driver $name [list $dx $dy]
+            continue
+        }
+        if {[[$iterm getMTerm] getName] ne "CLK" || ![[[$iterm getInst] getMaster] isSequential]} continue
+        lassign [$iterm getAvgXY] found sx sy
+        set arrival [clock_sink_arrival $iterm]
+        lappend sinks [list $iterm $sx $sy $arrival]
+        if {[dict exists $port_registers [[$iterm getInst] getName]]} {
+            incr port_sinks
+            set worst_port_offset [expr {max($worst_port_offset, abs($arrival - $core_mean))}]
+        }
+    }
+    dict set leaf_sinks $name $sinks
+}
+puts [format "eco: core_clk mean arrival %.1f ps at SS, %d leaf nets, %d port registers of %d, worst %.1f ps from the mean" \
+    $core_mean [dict size $leaf_nets] $port_sinks [dict size $port_registers] $worst_port_offset]
+set taken [dict create]
+set moved_sinks 0
+dict for {name branch} $leaf_nets {
+    lassign [dict get $leaf_driver $name] dx dy
+    foreach sink [dict get $leaf_sinks $name] {
+        lassign $sink iterm sx sy arrival
+        set far [expr {abs($sx - $dx) + abs($sy - $dy) > 100 * $dbu}]
+        set port [dict exists $port_registers [[$iterm getInst] getName]]
+        set offset [expr {abs($arrival - $core_mean)}]
+        if {!$far && !($port && $offset > 50.0)} continue
+        set best {}
+        set best_offset 1e9
+        dict for {other other_branch} $leaf_nets {
+            if {$other eq $name || $other_branch ne $branch || [dict exists $taken $other]} continue
+            lassign [dict get $leaf_driver $other] ox oy
+            if {abs($sx - $ox) + abs($sy - $oy) > 80 * $dbu} continue
+            set nearest 1e12
+            set predicted {}
+            foreach neighbour [dict get $leaf_sinks $other] {
+                lassign $neighbour - nx ny narrival
+                set distance [expr {abs($sx - $nx) + abs($sy - $ny)}]
+                if {$distance < $nearest} {
+                    set nearest $distance
+                    set predicted $narrival
+                }
+            }
+            if {$predicted eq "" || $nearest > 30 * $dbu} continue
+            set other_offset [expr {abs($predicted - $core_mean)}]
+            if {$other_offset < $best_offset} {
+                set best $other
+                set best_offset $other_offset
+            }
+        }
+        if {$best eq "" || ($port && $best_offset > 40.0) || (!$far && $best_offset > $offset - 10.0)} {
+            puts [format "eco: clock sink %s/CLK (%s, %.1f ps from the mean%s) has no better leaf net" \
+                [[$iterm getInst] getName] $branch [expr {$arrival - $core_mean}] [expr {$far ? ", far" : ""}]]
+            continue
+        }
+        $iterm disconnect
+        $iterm connect [$block findNet $best]
+        dict set taken $best 1
+        incr moved_sinks
+        puts [format "eco: clock sink %s/CLK (%s, %.1f ps from the mean%s) moved from %s to %s, about %.1f ps from it" \
+            [[$iterm getInst] getName] $branch [expr {$arrival - $core_mean}] [expr {$far ? ", far" : ""}] \
+            $name $best $best_offset]
+    }
+}
+puts "eco: $moved_sinks clock sinks moved to another leaf net"
+if {$moved_sinks > 0} {
+    estimate_parasitics -placement
+    foreach corner $flow_corners {
+        read_spef -corner $corner $spef
+    }
+    report_slacks "after the clock sink moves"
+}
+
 # clock sinks far from their leaf buffer
 # A leaf net of the free-running branch reached one flop 135 um away
 # (u_port2.tick_seen, placed level with its tick_en pin), and its clock pin came to
@@ -207,26 +350,42 @@ set chain_cell [lindex [get_lib_cells HB4xp67_ASAP7_75t_R] 0]
 # u_log_fetch.words_left[31], was such an endpoint, with 128 ps of setup slack at SS:
 # too little for one HB4 cell, enough for two HB1 cells.
 set fine_cell [lindex [get_lib_cells HB1xp67_ASAP7_75t_R] 0]
-set short_pins [lmap path_end [find_timing_paths -path_delay min -group_path_count 20000 \
-    -endpoint_path_count 1 -slack_max $hold_margin] { $path_end pin }]
+# An endpoint whose worst hold path starts at an input port has a margin of 25 ps. In
+# r17 the one routed hold miss, tgt2_rdata[67] to u_port2.r_data_seen[67] (-2.7 ps at
+# FF), stood above the 10 ps margin here and lost over 12.7 ps in the route: a port
+# path's budget counts from the register nearest the mean clock arrival, so a route that
+# moves that register's clock, or the mean, moves every port path at once
+# (runs/r17_clean_eco.rst).
+set port_hold_margin 25.0
+set short_ends {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 20000 \
+        -endpoint_path_count 1 -slack_max $port_hold_margin] {
+    set start [get_full_name [get_property $path_end startpoint]]
+    lappend short_ends [list [$path_end pin] [expr {[string first / $start] < 0 ? $port_hold_margin : $hold_margin}]]
+}
 set chains 0
 set chain_cells 0
 set fine_chains 0
 set short_of_setup 0
-foreach pin $short_pins {
+set port_chains 0
+foreach end $short_ends {
+    lassign $end pin margin
     set hold_slack [get_property $pin slack_min]
     set setup_slack [get_property $pin slack_max]
-    if {$hold_slack >= $hold_margin} continue
+    if {$hold_slack >= $margin} continue
     set cell $chain_cell
-    set count [expr {int(ceil(($hold_margin - $hold_slack) / 40.0))}]
+    set count [expr {int(ceil(($margin - $hold_slack) / 40.0))}]
     if {$setup_slack - 130.0 * $count < 20.0} {
         set cell $fine_cell
-        set count [expr {int(ceil(($hold_margin - $hold_slack) / 15.0))}]
+        set count [expr {int(ceil(($margin - $hold_slack) / 15.0))}]
         if {$setup_slack - 50.0 * $count < 20.0} {
             incr short_of_setup
             continue
         }
         incr fine_chains
+    }
+    if {$margin == $port_hold_margin} {
+        incr port_chains
     }
     # insert_buffer appends a number to the names that it is given, so each new cell is
     # found as the driver of the pin that it now feeds
@@ -241,7 +400,7 @@ foreach pin $short_pins {
     }
     incr chains
 }
-puts "eco: [llength $short_pins] short endpoints, $chains delay chains of $chain_cells cells ($fine_chains of HB1 cells), $short_of_setup left for want of setup slack"
+puts "eco: [llength $short_ends] short endpoints, $chains delay chains of $chain_cells cells ($fine_chains of HB1 cells, $port_chains on port paths), $short_of_setup left for want of setup slack"
 report_slacks "after the chains, new nets estimated"
 
 # incremental placement
