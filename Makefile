@@ -63,9 +63,12 @@ ci:
 own-checks: handoff
 	bash scripts/own_checks.sh $(abspath $(FLOW_BUILD)) build/own_checks $(THREADS)
 
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from this run, after a change that
+# moves the main figures ('signoff help project', record).
+SIGNOFF_RECORD ?=
 signoff: handoff bumps-check
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_RECORD) --out build/signoff || status=1; \
 	bash scripts/own_checks.sh $(abspath $(FLOW_BUILD)) build/own_checks $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory trunk-report FLOW_THREADS=$(THREADS) || status=1; \
 	$(MAKE) --no-print-directory handoff-check FLOW_THREADS=$(THREADS) || status=1; \
