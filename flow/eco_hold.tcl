@@ -171,6 +171,8 @@ proc clock_leaf_walk {net branch} {
     }
 }
 clock_leaf_walk [[$block findBTerm core_clk] getNet] trunk
+# Registers on port paths, by instance name as the timer gives it; odb keeps the
+# netlist's escapes (\[ \]), so they are dropped before a lookup.
 set port_registers [dict create]
 set data_inputs {}
 foreach port [all_inputs -no_clocks] {
@@ -208,7 +210,7 @@ dict for {name branch} $leaf_nets {
         lassign [$iterm getAvgXY] found sx sy
         set arrival [clock_sink_arrival $iterm]
         lappend sinks [list $iterm $sx $sy $arrival]
-        if {[dict exists $port_registers [[$iterm getInst] getName]]} {
+        if {[dict exists $port_registers [string map {\\ {}} [[$iterm getInst] getName]]]} {
             incr port_sinks
             set worst_port_offset [expr {max($worst_port_offset, abs($arrival - $core_mean))}]
         }
@@ -224,7 +226,7 @@ dict for {name branch} $leaf_nets {
     foreach sink [dict get $leaf_sinks $name] {
         lassign $sink iterm sx sy arrival
         set far [expr {abs($sx - $dx) + abs($sy - $dy) > 100 * $dbu}]
-        set port [dict exists $port_registers [[$iterm getInst] getName]]
+        set port [dict exists $port_registers [string map {\\ {}} [[$iterm getInst] getName]]]
         set offset [expr {abs($arrival - $core_mean)}]
         if {!$far && !($port && $offset > 50.0)} continue
         set best {}
