@@ -623,6 +623,40 @@ WINDOW_DEPTH 512.
        and after an extraction (151.8 and 75.2 MB); drc with the same
        sign-off version on r15's GDS (passed); trial r18
      - Fixed in efb3dc7: trial r18 passes drc, lvs and the routing rules
+   * - N16
+     - moderate
+     - Port paths lose hold in the ECO route as a group. A port budget
+       counts from the register nearest the mean clock arrival, so a route
+       that moves that register's clock, or the mean, moves every port path
+       at once. r17's one routed hold miss, tgt2_rdata[67] to
+       u_port2.r_data_seen[67] (-2.7 ps at FF), stood above the ECO's 10 ps
+       chain margin and lost over 12.7 ps in the route.
+     - Endpoints whose worst hold path starts at an input port are chained
+       to a margin of 25 ps in the ECO (flow/eco_hold.tcl, from 4aba193).
+     - r17's sign-off run and ECO log (runs/r17_clean_eco.rst); r19
+     - Open until r19's sign-off
+   * - N17
+     - moderate
+     - The ECO's clock-sink buffer moved u_port2.tick_seen 65.1 ps from the
+       mean clock arrival at SS, against 62.5 for a port register; 13 of
+       2242 port registers missed in r17. The buffer had cured that
+       register's clock slew (106.6 ps at TT in r12), since its leaf buffer
+       stands 129.7 um away.
+     - Before the far-sink buffers, a register clock pin more than 100 um
+       from its leaf buffer, or a port register more than 50 ps from the
+       mean, moves to a leaf net of the same branch within 80 um whose
+       nearest clock pin arrives closest to the mean (flow/eco_hold.tcl,
+       from 4aba193; names matched without the netlist's escapes from
+       26da4b3). No cell moves. A sink still far gets its buffer at a
+       quarter, half or three quarters of the way, in one of three sizes,
+       chosen by the arrival and slew that each gives on placement
+       estimates (from the commit after 26da4b3).
+     - A scratch clock tree (a small ORFS design through its tree, with
+       the step's limits lowered): 35 of 35 port registers found after the
+       name fix, 0 before it; the buffer choice on the same tree (a
+       crash there on a master that tree's database lacks, the SLVT
+       buffer, is no case of samburu-rpe, whose tree is built of it); r19
+     - Open until r19's sign-off
 
 The review also checked these without finding a fault: the 30% notch and the
 macro area, pin counts against edge lengths, the enable hop to the regional

@@ -285,6 +285,7 @@ if {$moved_sinks > 0} {
 set far_limit [expr {100 * $dbu}]
 set clock_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
 set far_sinks 0
+set far_entries {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver NULL
@@ -305,6 +306,7 @@ foreach net [$block getNets] {
         set distance [expr {abs($sx - $dx) + abs($sy - $dy)}]
         if {$distance <= $far_limit} continue
         set name eco_clock_$far_sinks
+        set driver_arrival [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
         set buffer [odb::dbInst_create $block $clock_buffer_master $name]
         $buffer setLocation [expr {($sx + $dx) / 2}] [expr {($sy + $dy) / 2}]
         $buffer setPlacementStatus PLACED
@@ -317,10 +319,47 @@ foreach net [$block getNets] {
         puts [format "eco: clock sink %s/%s %.1f um from %s, buffer %s half way" \
             [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {$distance / double($dbu)}] \
             [[$driver getInst] getName] $name]
+        lappend far_entries [list $iterm $buffer $driver $driver_arrival $dx $dy $sx $sy]
         incr far_sinks
     }
 }
 puts "eco: $far_sinks clock sinks buffered"
+# The buffer's place and size are chosen by measurement. In r17 the BUFx4f half way
+# brought u_port2.tick_seen to 65.1 ps after the mean at SS, against 62.5 for a port
+# register. Each sink tries the buffer at a quarter, half and three quarters of the way
+# in three sizes, on placement estimates: the delay from its leaf buffer's output to the
+# pin is added to that output's extracted arrival, and the option nearest the mean
+# clock arrival is kept among those whose pin slew at SS stays within 70 ps (r17's
+# clock pins reached 55.6 ps at TT, against 60); with none within it, the one of least
+# slew.
+foreach entry $far_entries {
+    lassign $entry iterm buffer driver driver_arrival dx dy sx sy
+    set sink_pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    set best {}
+    foreach fraction {0.25 0.5 0.75} {
+        foreach size {BUFx4f BUFx6f BUFx12f} {
+            $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+            $buffer setLocation [expr {int($dx + $fraction * ($sx - $dx))}] [expr {int($dy + $fraction * ($sy - $dy))}]
+            estimate_parasitics -placement
+            set delay [expr {[get_property $sink_pin arrival_max_rise] - [get_property $driver_pin arrival_max_rise]}]
+            set slew [get_property $sink_pin slew_max]
+            set offset [expr {$driver_arrival + $delay - $core_mean}]
+            puts [format "eco: clock sink %s, %s at %.2f of the way: %.1f ps after the mean, slew %.1f ps at SS" \
+                [[$iterm getInst] getName] $size $fraction $offset $slew]
+            set key [list [expr {$slew > 70.0}] [expr {$slew > 70.0 ? $slew : abs($offset)}]]
+            if {$best eq "" || [lindex $best 0 0] > [lindex $key 0]
+                    || ([lindex $best 0 0] == [lindex $key 0] && [lindex $best 0 1] > [lindex $key 1])} {
+                set best [list $key $fraction $size $offset $slew]
+            }
+        }
+    }
+    lassign $best - fraction size offset slew
+    $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+    $buffer setLocation [expr {int($dx + $fraction * ($sx - $dx))}] [expr {int($dy + $fraction * ($sy - $dy))}]
+    puts [format "eco: clock sink %s keeps %s at %.2f of the way: %.1f ps after the mean, slew %.1f ps at SS" \
+        [[$iterm getInst] getName] $size $fraction $offset $slew]
+}
 if {$far_sinks > 0} {
     estimate_parasitics -placement
     foreach corner $flow_corners {
