@@ -174,8 +174,13 @@ for {set round 1} {$round <= 8} {incr round} {
         -endpoint_path_count 1 -slack_max $setup_margin]
     if {[llength $ends] == 0} break
     set done {}
-    foreach path_end $ends {
-        foreach pin [[$path_end path] pins] {
+    # A swap invalidates the timer's paths, so each path's pins are taken before any
+    # swap: r19's hold round crashed in sta::Path::vertex on a path found before a
+    # swap and read after it (runs/r19_clean_eco.rst).
+    set ends [lmap path_end $ends {list [get_full_name [$path_end pin]] [[$path_end path] pins]}]
+    foreach end $ends {
+        lassign $end end_name path_pins
+        foreach pin $path_pins {
             if {[get_property $pin direction] ne "output"} continue
             set cell [swappable $pin]
             if {$cell eq {}} continue
@@ -201,33 +206,35 @@ for {set round 1} {$round <= 8} {incr round} {
     if {[llength $ends] == 0} break
     set done {}
     set unmended 0
-    foreach path_end $ends {
+    set ends [lmap path_end $ends {list [get_full_name [$path_end pin]] [[$path_end path] pins]}]
+    foreach end $ends {
+        lassign $end end_name path_pins
         set swapped 0
-        foreach pin [lreverse [[$path_end path] pins]] {
+        foreach pin [lreverse $path_pins] {
             if {[get_property $pin direction] ne "output"} continue
             set cell [swappable $pin 1]
             if {$cell eq {}} {
-                puts "flavour: hold round $round, [get_full_name [$path_end pin]]: [get_full_name $pin] not swappable"
+                puts "flavour: hold round $round, $end_name: [get_full_name $pin] not swappable"
                 continue
             }
             lassign $cell inst stem flavour
             if {[dict exists $done [$inst getName]] || ![dict exists $slower $flavour]} continue
             if {[get_property $pin slack_max] < $hold_swap_setup_floor} {
                 puts [format "flavour: hold round %d, %s: %s has %.1f ps of setup slack" $round \
-                    [get_full_name [$path_end pin]] [get_full_name $pin] [get_property $pin slack_max]]
+                    $end_name [get_full_name $pin] [get_property $pin slack_max]]
                 continue
             }
             if {[swap_flavour $inst $stem [dict get $slower $flavour]]} {
                 dict set done [$inst getName] 1
-                puts "flavour: hold round $round, [get_full_name [$path_end pin]]: [$inst getName] ${stem}$flavour to ${stem}[dict get $slower $flavour]"
+                puts "flavour: hold round $round, $end_name: [$inst getName] ${stem}$flavour to ${stem}[dict get $slower $flavour]"
                 set swapped 1
                 break
             }
         }
         if {!$swapped} {
             incr unmended
-            puts "flavour: hold round $round, no cell to swap on the path to [get_full_name [$path_end pin]]:"
-            foreach pin [[$path_end path] pins] {
+            puts "flavour: hold round $round, no cell to swap on the path to $end_name:"
+            foreach pin $path_pins {
                 set cell [get_cells -quiet -of_objects $pin]
                 set master [expr {[llength $cell] == 1 ? [get_property $cell ref_name] : "port"}]
                 puts "flavour:     [get_full_name $pin] [get_property $pin direction] $master"
