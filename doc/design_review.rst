@@ -633,8 +633,11 @@ WINDOW_DEPTH 512.
        chain margin and lost over 12.7 ps in the route.
      - Endpoints whose worst hold path starts at an input port are chained
        to a margin of 25 ps in the ECO (flow/eco_hold.tcl, from 4aba193).
-     - r17's sign-off run and ECO log (runs/r17_clean_eco.rst); r19
-     - Open until r19's sign-off
+     - r17's sign-off run and ECO log (runs/r17_clean_eco.rst); r19: 638
+       chains, 529 of them on port paths; hold +1.5 ps at FF after the ECO
+       route, +7.3 ps after the flavour stage, and +7.3 ps in r19's sign-off
+       run (runs/r19_clean_eco.rst)
+     - Fixed (r19)
    * - N17
      - moderate
      - The ECO's clock-sink buffer moved u_port2.tick_seen 65.1 ps from the
@@ -655,8 +658,39 @@ WINDOW_DEPTH 512.
        the step's limits lowered): 35 of 35 port registers found after the
        name fix, 0 before it; the buffer choice on the same tree (a
        crash there on a master that tree's database lacks, the SLVT
-       buffer, is no case of samburu-rpe, whose tree is built of it); r19
-     - Open until r19's sign-off
+       buffer, is no case of samburu-rpe, whose tree is built of it); r19:
+       11 sinks moved, u_port2.tick_seen given a BUFx12f half way (its
+       leaf tree hangs from the trunk, which the step's walk leaves out),
+       and sign-off's port-register arrival 58.4 ps against 62.5. The
+       step's offsets are late arrivals, about 5% above the middle of early
+       and late that sign-off takes (runs/r19_clean_eco.rst)
+     - Fixed (r19)
+   * - N18
+     - serious
+     - The flavour stage read paths after a swap had invalidated them. In
+       r19 its hold round found one endpoint under its 2 ps margin, swapped
+       a cell on that path, and crashed (signal 11 in sta::Path::vertex)
+       on the next path object, which make then stopped on.
+     - Each path's pins are taken before any swap (flow/eco_flavour.tcl,
+       fa86791); the setup round, which r18 passed with 31 swaps, had the
+       same fault.
+     - r19's first make (crash) and its resumed make (1 hold swap, hold
+       +7.3 ps at FF in the stage)
+     - Fixed (r19)
+   * - N19
+     - moderate
+     - The ECO's slew repair runs on the first route's extraction, and the
+       ECO route that follows routes every net again. r19's route left 44
+       pins over the slew limit (r17's, 4), all behind two drivers,
+       load_slew14699 (BUFx24, on log-fetch registers' SE pins) and
+       _116556_ (BUFx3). Swapping both drivers to SLVT left 38: 33 SE pins
+       of log-fetch registers and 5 other pins.
+     - Open. A repair of those nets that the flavour stage cannot make:
+       resizing or splitting a net needs a route, so a slew repair on the
+       ECO route's own extraction, followed by a route of the nets it
+       changes, is the next attempt.
+     - r19's flavour stage (runs/r19_clean_eco.rst)
+     - Open
 
 The review also checked these without finding a fault: the 30% notch and the
 macro area, pin counts against edge lengths, the enable hop to the regional

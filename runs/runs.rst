@@ -42,6 +42,9 @@ r17   clean make signoff of 4cb232a: ECO   GDS, sign-off    -0.9      -0.003    
       with margins, HB1 chains, 32 rounds
 r18   trial on r17's build: flavour stage  GDS, sign-off    +11.1     0.0        -2.7      0          0     18,137
       of efb3dc7 (seeded, make -o)
+r19   make signoff of bd13b99, resumed at  GDS, sign-off    +20.4     0.0        +7.3      0          0     18,181
+      fa86791: port hold margin, clock
+      sink moves, measured sink buffer
 ===== ==================================== ================ ========= ========== ========= ========== ===== ===========
 
 Records: r01_first_synthesis.rst, r02_placement_ready_paths.rst,
@@ -50,7 +53,7 @@ r06's clock tree and runs/r06_clock_report.txt), r06_first_full_pass.rst,
 r07_routed_pass.rst (with r07_clock_report.txt), r08_eco.rst,
 r10_congestion_and_clock.rst, r11_release.rst, r12_release.rst,
 r13_slew_and_notch.rst, r14_routed_eco.rst, r15_clean_eco.rst (with r16) and
-r17_clean_eco.rst (with r18). r13's figures are the hold stage's own, on its
+r17_clean_eco.rst (with r18) and r19_clean_eco.rst. r13's figures are the hold stage's own, on its
 routed and extracted input, before it was killed; r14's and r16's are their ECO stage's own after
 the route, extracted. r10's figures are from
 placement estimates after timing repair.

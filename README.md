@@ -9,9 +9,9 @@ software to read over APB. It is one flat ASAP7 block with 17 SRAM macros, an
 L-shaped outline around the neighbouring DDR5 controller, and six regional
 clock gates, built for 800 MHz at the slow corner.
 
-![Routed layout of r17](runs/r17_routed.png)
+![Routed layout of r19](runs/r19_routed.png)
 
-The picture shows the routed design of r17: port 0 to port 3 in red, orange,
+The picture shows the routed design of r19: port 0 to port 3 in red, orange,
 green and blue, the scoreboard in purple, log fetch in brown, the divergence
 log and registers in pink, other cells in grey and the 17 macros as frames.
 The controller's notch is the empty north-east corner.
@@ -19,85 +19,76 @@ The controller's notch is the empty north-east corner.
 ## Status
 
 **The design is not signed off.** Release 1.0 is commit 2af7901 (tag v1.0,
-release run r12, runs/r12_release.rst). The latest full run is r17
-(runs/r17_clean_eco.rst): one `make signoff` of commit 4cb232a in a clean
-clone with an empty build folder. Its ECO stage reads the SPEF before the
-SDC, sizes for setup to a margin of 25 ps, chains every endpoint below
-+10 ps of hold, routes up to 32 rounds and swaps the drivers of slew misses
-to SLVT after the route.
+release run r12, runs/r12_release.rst). The latest full run is r19
+(runs/r19_clean_eco.rst): `make signoff` of commit bd13b99 in a clean clone
+with an empty build folder, which stopped at the flavour stage on a crash
+of that stage; the clone was moved to fa86791, which fixes only that stage,
+and the same command run again redid the flavour stage and everything
+after it. r19 is therefore not one clean make signoff of one commit. Its
+ECO stage chains port-path hold endpoints to a margin of 25 ps, moves
+off-mean port-register clock pins to better leaf nets, and places and sizes
+the far-sink clock buffer by measurement.
 
-- Sign-off run of r17: **SIGNOFF FAIL**, 23 checks passed. Slack, clocks,
-  drc, lvs, routing and record failed or are open (table below); the
-  electrical group failed only on its pending row, which is removed.
-- drc, lvs and routing failed for one cause, found and fixed in efb3dc7:
-  r17's ECO wrote its database a second time after the extraction, which
-  encodes the wires again and loses shapes (design review N15). The router
-  itself ended at 0 markers.
-- Own checks of r17: trunk latency and spread, gated share, SLVT share,
-  floorplan rules, scan shift through all nine chains and the four-state
-  reset check are met; insertion and skew are missed.
-
-Main (efb3dc7 and later) adds a flavour stage after the ECO route
-(flow/eco_flavour.tcl), which mends the last setup, hold and slew misses by
-swapping cells between RVT, LVT and SLVT, moving no cell or wire. r18 is a
-seeded trial of it on r17's build (not a clean run; runs/r17_clean_eco.rst):
-its sign-off run gives SIGNOFF FAIL with 25 checks passed, setup met at
-+11.1 ps, drc, lvs and the routing rules passing, and left only the hold
-miss, the port-register arrival and the record (table below); electrical
-and routing failed only on their pending rows, now removed.
+- Sign-off run of r19: **SIGNOFF FAIL**, 26 checks passed. Setup
+  (+20.4 ps at SS) and hold (+7.3 ps at FF) are met in every mode and
+  corner; drc, lvs, IR drop and power pass.
+  Electrical fails on slew (below). Slack, clocks and the record failed
+  only on their pending rows, which are removed; with them the port-register
+  arrival is met (58.4 ps against 62.5) and runs/signoff.csv is renewed from
+  this run (--record).
+- Own checks of r19: floorplan rules, SLVT share, scan shift through all
+  nine chains and the four-state reset check are met; trunk spread (26.4 ps
+  against 25), insertion and skew are missed.
 
 Open, with the cause (signoff/pending) and the runs:
 
 | Item | Figure | Cause and next step |
 |---|---|---|
-| Hold at FF | -2.7 ps, 1 endpoint (r17, r18) | target-port input tgt2_rdata[67] to u_port2.r_data_seen[67] through three RVT buffers: no chain in the ECO, and no slower flavour for the flavour stage |
-| Setup at SS | -0.9 ps, 6 endpoints (r17) | met in trial r18 by the flavour stage; needs a clean make signoff of efb3dc7 |
-| Port-register arrival | 65.1 ps against 62.5 (r17) | u_port2.tick_seen, behind the ECO's clock-sink buffer; 59.3 ps (met) in r15 |
-| drc, lvs, routing | failed in r17 | the write after the extraction, fixed in efb3dc7: all pass in trial r18 |
-| Record | setup -0.9 ps against r11's -33.6 ps in runs/signoff.csv | renewed by the next run with --record |
-| Insertion, skew | 446.9 ps, 100.4 ps (r17) | leaf trees of about 140 ps below each gate; regions, gate clones and SRAM buffers tried (r10, r11) |
+| Slew | 20 to 35 pins over 0.32 ns at each corner (r19) | the ECO route routes every net again after the slew repair, which ran on the first route's extraction; 33 log-fetch SE pins behind one BUFx24 and 5 other pins (design review N19). Next: a slew repair on the ECO route's own extraction and a route of the nets it changes |
+| Trunk spread | 26.4 ps against 25 (r19) | port 0's gate at 155.7 ps, fetch's at 129.2; 19.7 ps (met) in r17. The ECO route routes the trunk's wires again |
+| Insertion, skew | 457.0 ps, 106.7 ps (r19) | leaf trees of about 140 ps below each gate; regions, gate clones and SRAM buffers tried (r10, r11) |
 
 CI runs the sign-off command's source checks at three cores from commit
-fa57925. CI of bd9ef67 passed in 990 s (16.5 minutes) in a clean clone with
-an empty HOME, with r18's own checks running beside it (CI of b8df504: 694 s
-with nothing beside it).
+fa57925. CI of fa86791 passed in 914 s (15.2 minutes) in a clean clone with
+an empty HOME, with r19's sign-off run beside it (CI of b8df504: 694 s with
+nothing beside it).
 
 ## Targets and results
 
-All figures are from r17, the full run of commit 4cb232a, unless the row
-names another run. Clock figures are at SS, extracted, from
+All figures are from r19, the full run of bd13b99 resumed at fa86791
+(runs/r19_clean_eco.rst), unless the row names another run. Clock figures are at SS, extracted, from
 scripts/clock_report.tcl; timing, electrical, IR and layout figures are the
 sign-off run's.
 
 | Target | Specification | Result | From | Status |
 |---|---|---|---|---|
-| Setup at SS, func | slack not negative | -0.9 ps, 6 endpoints (met in trial r18) | r17 sign-off | open |
-| Hold at every corner | slack not negative | -2.7 ps at FF, 1 endpoint | r17 sign-off | open |
+| Setup at SS, func | slack not negative | +20.4 ps | r19 sign-off | met |
+| Hold at every corner | slack not negative | +7.3 ps at FF | r19 sign-off | met |
 | Clock-gating checks of the six gates | slack not negative | worst setup +644.2 ps (SS), hold +167.1 ps (FF), both modes | r12, scripts/gate_checks.tcl | met |
-| Trunk delay to each regional gate | at most 160 ps | 129.7 to 149.4 ps, branch 137.5 ps | r17 | met |
-| Spread of the trunk delays | at most 25 ps | 19.7 ps | r17 | met |
-| Insertion delay | at most 350 ps | 446.9 ps | r17 | missed |
-| Skew over flop and SRAM clock pins | at most 80 ps | 100.4 ps | r17 | missed |
-| core_clk flops behind a regional gate | at least 90% | 98.96% (19,709 of 19,917) | r17 | met |
-| Port-register arrival from the mean | at most 62.5 ps | 65.1 ps at SS (u_port2.tick_seen) | r17 sign-off | missed |
-| SLVT share | at most 32% of cells | 12.6% of 133,345 cells | r17 | met |
-| Utilization of the L | 53% to 65% | 60.9% routed | r17 | met |
+| Trunk delay to each regional gate | at most 160 ps | 129.2 to 155.7 ps, branch 140.3 ps | r19 | met |
+| Spread of the trunk delays | at most 25 ps | 26.4 ps (19.7 ps, met, in r17) | r19 | missed |
+| Insertion delay | at most 350 ps | 457.0 ps | r19 | missed |
+| Skew over flop and SRAM clock pins | at most 80 ps | 106.7 ps | r19 | missed |
+| core_clk flops behind a regional gate | at least 90% | 98.96% (19,709 of 19,917) | r19 | met |
+| Port-register arrival from the mean | at most 62.5 ps | 58.4 ps | r19 sign-off | met |
+| SLVT share | at most 32% of cells | 12.5% of 133,788 cells | r19 | met |
+| Utilization of the L | 53% to 65% | 61.0% routed | r19 | met |
 | Outline | die at most 88,960 um2 | 278 x 320 um, 88,960 um2 | r12 sign-off | met |
-| Static IR drop | at most 2.5% per rail | 1.59% VDD, 1.68% VSS | r17 sign-off | met |
+| Static IR drop | at most 2.5% per rail | 1.67% worst rail | r19 sign-off | met |
 | Global route overflow | none | 0 | r12 | met |
-| Detailed routing | no marker | router 0 markers; sign-off's check failed on the database written after the extraction (N15) | r17 | open |
-| DRC, LVS | no class of error beyond a stock block's | failed on the GDS of the database written after the extraction (N15); pass in trial r18 | r17 sign-off | open |
+| Detailed routing | no marker | router 0 markers; sign-off routing 5 of 5 | r19 | met |
+| DRC, LVS | no class of error beyond a stock block's | drc 3 of 3, lvs 7 of 7 | r19 sign-off | met |
 | GDS with the platform's layer map | streamed, cells as instances | streamed, no orphan cells, read back in KLayout | r12 | met |
-| Clock trees and clock slew | sign-off clocks | clock slew 55.6 ps at TT, every item met but the port-register arrival | r17 sign-off | open |
-| Slew, capacitance, port buffers | sign-off electrical | every item met | r17 sign-off | met |
-| Power, workload at TT | stated | 102.5 mW | r17 sign-off | -- |
+| Clock trees and clock slew | sign-off clocks | clock slew 55.6 ps at TT, every item met | r19 sign-off | met |
+| Slew, capacitance, port buffers | sign-off electrical | slew: 20 pins over 0.32 ns at SS, 28 at TT, 35 at FF (every item met in r17) | r19 sign-off | missed |
+| Power, workload at TT | stated | 102.6 mW | r19 sign-off | -- |
 | Replay throughput, workload run | at least 0.99 log words a cycle | 1.000 | r12 sign-off (bench, goals) | met |
 | Size | 100,000 cells planned | 96,601 without buffers and ties (1.0647e5 in all); sign-off size passes, at most 150,000 | r12 sign-off | met |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 (survivors listed) | r12 sign-off | met |
 | Coverage | 90% of lines and branches | 99.2% of lines, 98.1% of branches | CI | met |
 | Clock-domain crossings | every crossing listed with its scheme | 6 of 6 | r12 sign-off | met |
 | Equivalence with the synthesized netlist | proved | 6 of 6, and rtl 6 of 6 | r12 sign-off | met |
-| Scan shift through every chain | every chain | 9 of 9 on the final netlist | r17 own checks | met |
+| Scan shift through every chain | every chain | 9 of 9 on the final netlist | r19 own checks | met |
 | Hand-off views | built and read back | every view read back at SS, TT and FF | r17 | met |
 
 The table of runs is runs/runs.rst.
