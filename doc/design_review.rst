@@ -684,7 +684,10 @@ WINDOW_DEPTH 512.
        pins over the slew limit (r17's, 4), all behind two drivers,
        load_slew14699 (BUFx24, on log-fetch registers' SE pins) and
        _116556_ (BUFx3). Swapping both drivers to SLVT left 38: 33 SE pins
-       of log-fetch registers and 5 other pins.
+       of log-fetch registers and 5 other pins. On r19's final database
+       (scratch reading), load_slew14699 drives 79 loads within 28.1 um
+       (HPWL) and _116556_ drives 10 loads over 84.0 um: the first wants
+       its load split, the second a stronger driver or a buffer.
      - Open. A repair of those nets that the flavour stage cannot make:
        resizing or splitting a net needs a route, so a slew repair on the
        ECO route's own extraction, followed by a route of the nets it

@@ -126,7 +126,9 @@ redid the flavour stage and everything after it::
 The 44 pins lay behind two drivers, load_slew14699 (BUFx24, a buffer of
 the ECO's slew repair, on log-fetch registers' SE pins) and _116556_
 (BUFx3); of the 38 left after their swaps, 33 are SE pins of log-fetch
-registers and 5 other pins. r17's route left 4 (design review N19).
+registers and 5 other pins. r17's route left 4 (design review N19). A
+scratch reading of r19's final database: load_slew14699 drives 79 loads
+within 28.1 um (HPWL), _116556_ 10 loads over 84.0 um.
 
 Own checks
 ----------
