@@ -242,8 +242,12 @@ with the pending rows of fa86791::
 - IR drop 1.674% on the worse rail (11.7 mV); power 102.6 mW at TT.
 
 make went on to the own checks, the trunk report and the hand-off check
-after the sign-off run; they had not ended when this record was written,
-and the figures above do not come from them.
+after the sign-off run, and ended with exit 2 after 7,062 s of the resumed
+make. Its own checks gave the side run's figures (build/own_checks/
+summary.txt: clock report missed on trunk spread 26.4 ps, insertion
+457.0 ps and skew 106.7 ps; the other four met); the trunk report failed
+on the spread; every hand-off view was read back (netlist, GDS, the block
+in both modes and the model at SS, TT and FF).
 
 Outcome
 -------

@@ -49,8 +49,8 @@ Open, with the cause (signoff/pending) and the runs:
 | Insertion, skew | 457.0 ps, 106.7 ps (r19) | leaf trees of about 140 ps below each gate; regions, gate clones and SRAM buffers tried (r10, r11) |
 
 CI runs the sign-off command's source checks at three cores from commit
-fa57925. CI of fa86791 passed in 914 s (15.2 minutes) in a clean clone with
-an empty HOME, with r19's sign-off run beside it (CI of b8df504: 694 s with
+fa57925. CI of 3bc5b59 passed in 847 s (14.1 minutes) in a clean clone with
+an empty HOME, with r19's own checks running beside it (CI of b8df504: 694 s with
 nothing beside it).
 
 ## Targets and results
@@ -89,7 +89,7 @@ sign-off run's.
 | Clock-domain crossings | every crossing listed with its scheme | 6 of 6 | r12 sign-off | met |
 | Equivalence with the synthesized netlist | proved | 6 of 6, and rtl 6 of 6 | r12 sign-off | met |
 | Scan shift through every chain | every chain | 9 of 9 on the final netlist | r19 own checks | met |
-| Hand-off views | built and read back | every view read back at SS, TT and FF | r17 | met |
+| Hand-off views | built and read back | every view read back at SS, TT and FF | r19 | met |
 
 The table of runs is runs/runs.rst.
 
