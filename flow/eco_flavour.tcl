@@ -1,9 +1,10 @@
 # Routed ECO by threshold flavour: the last setup and hold misses of the routed,
 # extracted database, mended by swapping cells between the RVT, LVT and SLVT flavours
 #
-# Reads 5_3_hold.odb and 5_3_hold.spef (flow/eco_route.tcl) and writes 5_4_flavour.odb,
-# which the final stage reads. Run with FLOW_CORNERS="slow fast". Nothing here extracts:
-# a database written after an extraction has lost shapes (flow/eco_route.tcl).
+# Reads 5_4_slew.odb and 5_4_slew.spef (flow/eco_slew_route.tcl) and writes
+# 5_5_flavour.odb, which the final stage reads. Run with FLOW_CORNERS="slow fast".
+# Nothing here extracts: a database written after an extraction has lost shapes
+# (flow/eco_route.tcl).
 #
 # The three flavours of a cell share its footprint and pin shapes, so a swap moves no
 # cell and no wire, and the extraction of the routed database stands for the result:
@@ -12,6 +13,7 @@
 # and its own losses.
 #
 # Slew: the driver of each pin over the limit goes to SLVT.
+# Trunk: a leg of the clock trunk that arrives early at its regional gate goes slower.
 # Setup: every combinational cell on a path under the setup margin at SS goes one
 # flavour faster (RVT to LVT, LVT to SLVT), in rounds until no path is under it or
 # no cell on those paths can go faster.
@@ -26,13 +28,14 @@
 
 source flow/setup.tcl
 source flow/slacks.tcl
-open_stage 5_3_hold
+source flow/slew_pins.tcl
+open_stage 5_4_slew
 if {[llength $flow_corners] != 2} {
     error "run the flavour ECO with FLOW_CORNERS=\"slow fast\""
 }
 set block [ord::get_db_block]
 foreach corner $flow_corners {
-    read_spef -corner $corner $flow_build/5_3_hold.spef
+    read_spef -corner $corner $flow_build/5_4_slew.spef
 }
 set ::clock_tree_built 1
 read_constraints constraints/samburu_rpe_func.sdc
@@ -42,50 +45,30 @@ unset_case_analysis [get_ports scan_en]
 report_slacks "routed, extracted, scan_en free"
 
 # slew on the routed wires
-# The ECO's slew repair (flow/eco_hold.tcl) ran on the first route's extraction, and a net that the ECO
-# changed is routed again on a new guide. r17's ECO route left 4 pins over the limit,
-# all behind two HB4 hold buffers (runs/r17_clean_eco.rst). In the r16 trial 28 pins were over 0.32 ns
-# once routed: 9 loads of one BUFx3 net that the ECO had changed, at up to 0.380 ns, and
-# 19 scan_en SE pins of log fetch and port 0 at up to 0.324 ns (scratch reading of its
+# What the routed slew stage (flow/eco_slew.tcl) could not split. Before that stage,
+# the ECO's slew repair (flow/eco_hold.tcl) ran on the first route's extraction, and a
+# net that the ECO changed was routed again on a new guide. r17's ECO route left 4 pins
+# over the limit, all behind two HB4 hold buffers (runs/r17_clean_eco.rst). In the r16
+# trial 28 pins were over 0.32 ns once routed: 9 loads of one BUFx3 net that the ECO
+# had changed, at up to 0.380 ns, and 19 scan_en SE pins of log fetch and port 0 at up to 0.324 ns (scratch reading of its
 # 5_3_hold.odb). Each driver of a pin over the limit, at either corner and with
 # scan_en and scan_mode free, is swapped to its SLVT flavour. The flavours share one
 # footprint and pin shapes, so the routed wires and the extraction stay as they are;
 # only the cell's drive changes. A driver that is a port, a clock gate or already SLVT is
 # left, and counted. On the r16 trial's routed database (scratch reading) this swapped
 # three drivers and took the 28 pins to 12; those left are listed in the log.
-proc slew_violator_pins {} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators
-    set text [sta::redirect_string_end]
-    set pins {}
-    foreach line [split $text \n] {
-        if {[string first "(VIOLATED)" $line] < 0} continue
-        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-            error "flavour: unparsed slew report line: $line"
-        }
-        lappend pins $pin
-    }
-    return $pins
-}
 unset_case_analysis [get_ports scan_mode]
 unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
 set violators [slew_violator_pins]
-if {[llength $violators] != [sta::max_slew_violation_count]} {
-    error "flavour: [llength $violators] slew violators read from the report, [sta::max_slew_violation_count] counted"
-}
 set swapped {}
 set left 0
 foreach pin $violators {
-    # the report prints names unescaped; brackets in a pattern are escaped to match
-    set sta_pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
-    if {[llength $sta_pin] != 1} {
-        if {[llength [get_ports -quiet [string map {[ \\[ ] \\]} $pin]]] == 1} {
-            puts "flavour: slew at port $pin, left"
-            incr left
-            continue
-        }
-        error "flavour: slew report names $pin, which matches [llength $sta_pin] pins"
+    set sta_pin [slew_report_pin $pin]
+    if {$sta_pin eq {}} {
+        puts "flavour: slew at port $pin, left"
+        incr left
+        continue
     }
     set driver_pins [get_pins -quiet -of_objects [get_nets -of_objects $sta_pin] -filter "direction == output"]
     set driver NULL
@@ -166,6 +149,133 @@ proc swap_flavour {inst stem flavour} {
     $inst swapMaster $master
     return 1
 }
+
+# trunk balance
+# The trunk's wires are routed again by the ECO route (flow/eco_route.tcl), which moved
+# the spread of its arrivals at the six regional gates from 19.7 ps (r17) to 26.4 ps
+# (r19), against at most 25 (trunk spread, scripts/clock_report.tcl); r19's legs stood
+# at 129.2 ps (fetch) to 155.7 ps (port 0) at SS with the same cells. A leg's own
+# buffers (clock_trunk_REGION_N, not the shared root) are swapped one flavour slower,
+# which moves no cell and no wire, while its gate arrives more than the spread's aim of
+# 20 ps before the latest gate. Each step takes the swap that leaves the leg nearest the
+# aim, and none that would make it the latest. A step is undone if it takes the worst
+# port register further from the mean clock arrival at SS than both 58 ps and where it
+# stood, as the sign-off helper measures both (the middle of early and late), against
+# 62.5 ps.
+set trunk_regions {fetch scoreboard port0 port1 port2 port3}
+set trunk_aim 20.0
+set port_offset_limit 58.0
+proc gate_arrival {region} {
+    set pin [get_pins u_clock_control.u_cg_${region}.u_icg/CLK]
+    return [get_property $pin arrival_max_rise]
+}
+proc trunk_arrivals {} {
+    set arrivals [dict create]
+    foreach region $::trunk_regions {
+        dict set arrivals $region [gate_arrival $region]
+    }
+    return $arrivals
+}
+set port_register_clocks [dict create]
+dict for {name -} [port_register_names] {
+    dict set port_register_clocks $name/CLK 1
+}
+# the worst distance of a port register's clock pin from the mean at SS, in ps
+proc worst_port_offset {} {
+    lassign [::clock_arrival::measure core_clk] - pins means
+    set mean [dict get $means slow]
+    set worst 0.0
+    set counted 0
+    dict for {pin corners} $pins {
+        if {![dict exists $::port_register_clocks [sta::get_full_name $pin]]} continue
+        set worst [expr {max($worst, abs([dict get $corners slow] - $mean))}]
+        incr counted
+    }
+    if {$counted == 0} {
+        error "flavour: no port register clock pin found among the core_clk registers"
+    }
+    return [sta::time_sta_ui $worst]
+}
+proc trunk_spread {arrivals} {
+    set times [dict values $arrivals]
+    return [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+}
+set arrivals [trunk_arrivals]
+set offset [worst_port_offset]
+puts [format "flavour: trunk at SS: %s; spread %.1f ps, worst port register %.1f ps from the mean" \
+    [join [lmap {region time} $arrivals {format "%s %.1f" $region $time}] ", "] [trunk_spread $arrivals] $offset]
+# The trunk's cells are dont_touch from the clock-tree stage on; a swap releases the
+# cell for itself alone.
+proc trunk_swap {inst master} {
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $master
+    $inst setDoNotTouch $kept
+}
+set trunk_cells [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^clock_trunk_([a-z0-9]+)_\d+$} [$inst getName] -> leg] && $leg in $trunk_regions} {
+        dict lappend trunk_cells $leg $inst
+    }
+}
+foreach region $trunk_regions {
+    if {![dict exists $trunk_cells $region]} {
+        error "flavour: no trunk buffer clock_trunk_${region}_N on the way to the gate of $region"
+    }
+}
+set trunk_swaps 0
+while {1} {
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set floor [expr {$latest - $trunk_aim}]
+    set low {}
+    dict for {region time} $arrivals {
+        if {$time < $floor && ($low eq "" || $time < [dict get $arrivals $low])} {
+            set low $region
+        }
+    }
+    if {$low eq ""} break
+    set best {}
+    foreach inst [dict get $trunk_cells $low] {
+        if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [[$inst getMaster] getName] -> stem flavour]} continue
+        if {![dict exists $slower $flavour]} continue
+        set master [$inst getMaster]
+        set other [[ord::get_db] findMaster ${stem}[dict get $slower $flavour]]
+        if {$other eq "NULL"} continue
+        trunk_swap $inst $other
+        set time [gate_arrival $low]
+        trunk_swap $inst $master
+        if {$time >= $latest} continue
+        set distance [expr {abs($time - ($floor + 1.0))}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $inst $stem [dict get $slower $flavour] $time $flavour]
+        }
+    }
+    if {$best eq ""} {
+        puts [format "flavour: trunk leg %s at %.1f ps, %.1f ps before the latest gate, has no buffer left to slow" \
+            $low [dict get $arrivals $low] [expr {$latest - [dict get $arrivals $low]}]]
+        break
+    }
+    lassign $best - inst stem flavour time from
+    set master [$inst getMaster]
+    trunk_swap $inst [[ord::get_db] findMaster ${stem}$flavour]
+    set new_offset [worst_port_offset]
+    if {$new_offset > $port_offset_limit && $new_offset > $offset} {
+        trunk_swap $inst $master
+        puts [format "flavour: trunk leg %s: %s to %s would put a port register %.1f ps from the mean; undone, balance stops" \
+            $low [$inst getName] ${stem}$flavour $new_offset]
+        break
+    }
+    incr trunk_swaps
+    dict set arrivals $low $time
+    set offset $new_offset
+    puts [format "flavour: trunk leg %s: %s %s to %s, gate at %.1f ps; worst port register %.1f ps from the mean" \
+        $low [$inst getName] ${stem}$from ${stem}$flavour $time $new_offset]
+}
+set arrivals [trunk_arrivals]
+puts [format "flavour: trunk after %d swaps: %s; spread %.1f ps, worst port register %.1f ps from the mean" \
+    $trunk_swaps [join [lmap {region time} $arrivals {format "%s %.1f" $region $time}] ", "] \
+    [trunk_spread $arrivals] [worst_port_offset]]
+report_slacks "after the trunk balance, scan_en free"
 
 # setup
 set setup_swaps 0
@@ -254,4 +364,4 @@ set_case_analysis 0 [get_ports scan_mode]
 report_slacks "after the swaps, scan_en free"
 set_case_analysis 0 [get_ports scan_en]
 report_slacks "after the swaps"
-write_db $flow_build/5_4_flavour.odb
+write_db $flow_build/5_5_flavour.odb

@@ -1,17 +1,23 @@
-# Routed ECO, second of three sessions: guides for the nets that the ECO changed
+# Routed ECO, second session: guides for the nets that an ECO changed
 #
-# Reads 5_3_eco.odb and 5_3_eco_nets.txt from the first session (flow/eco_hold.tcl) and
-# writes 5_3_eco_guides.txt, the global-route guides of the changed nets; this session's
-# database is thrown away. Every wire is removed here and the whole design is routed
-# globally with the global-route stage's layers and adjustments, so each changed net's
-# guide is found on a grid that holds every other net's usage. r14 showed why a scratch
-# route is needed: with the kept wires counted as obstructions on top of their usage,
-# the incremental route of 1,604 changed nets stayed in its maze rounds for over 35
-# minutes, and with no other usage loaded the changed nets went straight through the
-# crowded middle of the L, where the detailed route then left 916 markers.
+# Used by the hold ECO (ECO_PREFIX=5_3_eco, the default) and the slew ECO
+# (ECO_PREFIX=5_4_slew_eco). Reads PREFIX.odb and PREFIX_nets.txt from the ECO's first
+# session (flow/eco_hold.tcl, flow/eco_slew.tcl) and writes PREFIX_guides.txt, the
+# global-route guides of the changed nets; this session's database is thrown away.
+# Every wire is removed here and the whole design is routed globally with the
+# global-route stage's layers and adjustments, so each changed net's guide is found on a
+# grid that holds every other net's usage. r14 showed why a scratch route is needed:
+# with the kept wires counted as obstructions on top of their usage, the incremental
+# route of 1,604 changed nets stayed in its maze rounds for over 35 minutes, and with no
+# other usage loaded the changed nets went straight through the crowded middle of the L,
+# where the detailed route then left 916 markers.
 
 source flow/setup.tcl
-open_stage 5_3_eco
+set prefix 5_3_eco
+if {[info exists ::env(ECO_PREFIX)]} {
+    set prefix $::env(ECO_PREFIX)
+}
+open_stage $prefix
 set block [ord::get_db_block]
 set unwired 0
 foreach net [$block getNets] {
@@ -33,19 +39,19 @@ set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.0
 file mkdir $flow_build/reports
 global_route -congestion_iterations 30 -verbose \
-    -congestion_report_file $flow_build/reports/5_3_eco_guides_congestion.rpt
+    -congestion_report_file $flow_build/reports/${prefix}_guides_congestion.rpt
 
-set in [open $flow_build/5_3_eco_nets.txt]
+set in [open $flow_build/${prefix}_nets.txt]
 set names [split [string trim [read $in]] "\n"]
 close $in
-set out [open $flow_build/5_3_eco_guides.txt w]
+set out [open $flow_build/${prefix}_guides.txt w]
 set guides 0
 set unguided 0
 foreach line $names {
     set name [lindex $line 0]
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-        error "eco guides: changed net $name is not in 5_3_eco.odb"
+        error "eco guides: changed net $name is not in $prefix.odb"
     }
     set net_guides [$net getGuides]
     if {[llength $net_guides] == 0} {

@@ -173,19 +173,7 @@ proc clock_leaf_walk {net branch} {
 clock_leaf_walk [[$block findBTerm core_clk] getNet] trunk
 # Registers on port paths, by instance name as the timer gives it; odb keeps the
 # netlist's escapes (\[ \]), so they are dropped before a lookup.
-set port_registers [dict create]
-set data_inputs {}
-foreach port [all_inputs -no_clocks] {
-    if {![regexp {^scan_(en|mode)$} [get_full_name $port]]} {
-        lappend data_inputs $port
-    }
-}
-foreach pin [concat [sta::get_fanout -from $data_inputs -endpoints_only -flat] \
-        [sta::get_fanin -to [all_outputs] -startpoints_only -flat]] {
-    set name [get_full_name $pin]
-    if {[string first / $name] < 0} continue
-    dict set port_registers [string range $name 0 [expr {[string last / $name] - 1}]] 1
-}
+set port_registers [port_register_names]
 proc clock_sink_arrival {iterm} {
     set value [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
     if {![string is double -strict $value]} {

@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 source flow/net_names.tcl
-open_stage 5_4_flavour
+open_stage 5_5_flavour
 
 if {![design_is_routed]} {
     error "the design has unrouted nets"

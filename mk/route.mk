@@ -14,17 +14,20 @@ global_route_stamp := $(call route_stamp,global_route,$(route_common) flow/globa
 detail_route_stamp := $(call route_stamp,detail_route,flow/setup.tcl flow/detail_route.tcl)
 hold_stamp := $(call route_stamp,hold,$(route_common) flow/net_names.tcl flow/eco_hold.tcl \
 	flow/eco_guides.tcl flow/eco_route.tcl)
-flavour_stamp := $(call route_stamp,flavour,$(route_common) flow/eco_flavour.tcl)
+slew_stamp := $(call route_stamp,slew,$(route_common) flow/slew_pins.tcl flow/eco_slew.tcl \
+	flow/eco_guides.tcl flow/eco_slew_route.tcl)
+flavour_stamp := $(call route_stamp,flavour,$(route_common) flow/slew_pins.tcl flow/eco_flavour.tcl)
 final_stamp := $(call route_stamp,final,flow/setup.tcl flow/net_names.tcl flow/final.tcl constraints/samburu_rpe_shift.sdc)
 two_corners := FLOW_CORNERS="slow fast" CLOCK_BUILD=$(route_clock_dir)
 
-.PHONY: timing-repair global-route detail-route hold flavour final gds route
+.PHONY: timing-repair global-route detail-route hold slew flavour final gds route
 
 timing-repair: $(route_flow_dir)/4_2_timing_repair.odb
 global-route: $(route_flow_dir)/5_1_global_route.odb
 detail-route: $(route_flow_dir)/5_2_detail_route.odb
 hold: $(route_flow_dir)/5_3_hold.odb
-flavour: $(route_flow_dir)/5_4_flavour.odb
+slew: $(route_flow_dir)/5_4_slew.odb
+flavour: $(route_flow_dir)/5_5_flavour.odb
 final: $(route_flow_dir)/6_final.odb
 gds: $(route_flow_dir)/6_final.gds
 route: gds
@@ -47,12 +50,20 @@ $(route_flow_dir)/5_3_hold.odb: $(route_flow_dir)/5_2_detail_route.odb $(hold_st
 	$(call run_stage,flow/eco_guides.tcl,5_3_hold_guides)
 	$(call run_stage,flow/eco_route.tcl,5_3_hold,$(two_corners))
 
+# The routed slew repair: each net with a load over the slew limit on the ECO route's
+# extraction is split between its driver and clones of it, and only the changed nets are
+# routed again, beside the kept wires. Three sessions, as the hold ECO.
+$(route_flow_dir)/5_4_slew.odb: $(route_flow_dir)/5_3_hold.odb $(slew_stamp)
+	$(call run_stage,flow/eco_slew.tcl,5_4_slew_eco,$(two_corners))
+	$(call run_stage,flow/eco_guides.tcl,5_4_slew_guides,ECO_PREFIX=5_4_slew_eco)
+	$(call run_stage,flow/eco_slew_route.tcl,5_4_slew,$(two_corners))
+
 # The last setup, hold and slew misses of the routed ECO, mended by swapping cells between
 # threshold flavours on its extraction; no cell or wire moves.
-$(route_flow_dir)/5_4_flavour.odb: $(route_flow_dir)/5_3_hold.odb $(flavour_stamp)
-	$(call run_stage,flow/eco_flavour.tcl,5_4_flavour,$(two_corners))
+$(route_flow_dir)/5_5_flavour.odb: $(route_flow_dir)/5_4_slew.odb $(flavour_stamp)
+	$(call run_stage,flow/eco_flavour.tcl,5_5_flavour,$(two_corners))
 
-$(route_flow_dir)/6_final.odb: $(route_flow_dir)/5_4_flavour.odb $(final_stamp)
+$(route_flow_dir)/6_final.odb: $(route_flow_dir)/5_5_flavour.odb $(final_stamp)
 	$(call run_stage,flow/final.tcl,6_final)
 	klayout -zz -r scripts/layout_image.py -rd def=$(route_flow_dir)/6_final.def \
 		-rd image=$(route_flow_dir)/6_final.png

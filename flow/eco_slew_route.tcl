@@ -1,0 +1,85 @@
+# Routed slew repair, third of three sessions: the changed nets routed in detail beside
+# the kept wires, and the result extracted
+#
+# Reads 5_4_slew_eco.odb and 5_4_slew_eco_guides.txt from the first two sessions
+# (flow/eco_slew.tcl, flow/eco_guides.tcl) and writes 5_4_slew.odb and 5_4_slew.spef,
+# which the flavour stage (flow/eco_flavour.tcl) reads. Run with FLOW_CORNERS="slow fast".
+#
+# Unlike the hold ECO's route (flow/eco_route.tcl), every net that this ECO left alone
+# keeps its wires. That route could not keep them: the database it read had been written
+# after an extraction, which encodes the wires again and loses shapes (r17, design review
+# N15). This stage's database comes from 5_3_hold.odb, written before any extraction, and
+# the first session extracts nothing either.
+
+source flow/setup.tcl
+source flow/slacks.tcl
+source flow/slew_pins.tcl
+open_stage 5_4_slew_eco
+if {[llength $flow_corners] != 2} {
+    error "run the slew ECO route with FLOW_CORNERS=\"slow fast\""
+}
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# the changed nets' guides
+set in [open $flow_build/5_4_slew_eco_guides.txt]
+set guided [dict create]
+while {[gets $in line] >= 0} {
+    lassign $line name layer_name via_name x0 y0 x1 y1 congested
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "slew route: net $name of the guide file is not in 5_4_slew_eco.odb"
+    }
+    if {[$net getWire] ne "NULL"} {
+        error "slew route: net $name has a guide from the ECO but kept its wires"
+    }
+    if {![dict exists $guided $name]} {
+        $net clearGuides
+        dict set guided $name 1
+    }
+    set via_layer [expr {$via_name eq "" ? "NULL" : [$tech findLayer $via_name]}]
+    odb::dbGuide_create $net [$tech findLayer $layer_name] $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+}
+close $in
+# every other net with pins to join keeps its wires
+set unwired {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $guided [$net getName]]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+        lappend unwired [$net getName]
+    }
+}
+if {[llength $unwired] > 0} {
+    error "slew route: [llength $unwired] nets with pins to join have neither wires nor a guide: [lrange $unwired 0 9]"
+}
+puts "slew route: [dict size $guided] changed nets given guides; every other net keeps its wires"
+
+if {[dict size $guided] > 0} {
+    set_routing_layers -signal M2-M7 -clock M6-M7
+    file mkdir $flow_build/reports
+    detailed_route -save_guide_updates -verbose 1 -droute_end_iter 32 \
+        -output_drc $flow_build/reports/5_4_slew_drc.rpt -drc_report_iter_step 10
+}
+write_db $flow_build/5_4_slew.odb
+
+# routed result, extracted; nothing is written after the extraction (flow/eco_route.tcl)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_build/5_4_slew.spef
+# SPEF before SDC, as sign-off reads them (see flow/eco_hold.tcl)
+foreach corner $flow_corners {
+    read_spef -corner $corner $flow_build/5_4_slew.spef
+}
+set ::clock_tree_built 1
+read_constraints constraints/samburu_rpe_func.sdc
+set_propagated_clock [all_clocks]
+report_slacks "slew ECO routed, extracted"
+unset_case_analysis [get_ports scan_mode]
+unset_case_analysis [get_ports scan_en]
+set left [slew_violator_pins]
+puts "slew route: slew violations [llength $left], capacitance violations [sta::max_capacitance_violation_count] routed, extracted, scan_en and scan_mode free"
+foreach pin $left {
+    puts "slew route: still over the slew limit: $pin"
+}
+set_case_analysis 0 [get_ports scan_mode]
+report_slacks "slew ECO routed, extracted, scan_en free"
