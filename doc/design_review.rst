@@ -513,7 +513,9 @@ WINDOW_DEPTH 512.
        never run end to end.
      - Every stage in make route, and the release run r11 is one make
        signoff from a clean checkout with an empty build folder.
-     - r11
+     - r11; r15, r17 and r20 (one make signoff of a1b800a in a clean clone,
+       no restart, runs/r20_clean_make.rst). r19 needed a restart (N18).
+       The flow of 82a3d8e has had no clean run yet (r21 is a trial).
      - Fixed
    * - N8
      - minor
@@ -683,17 +685,50 @@ WINDOW_DEPTH 512.
        ECO route that follows routes every net again. r19's route left 44
        pins over the slew limit (r17's, 4), all behind two drivers,
        load_slew14699 (BUFx24, on log-fetch registers' SE pins) and
-       _116556_ (BUFx3). Swapping both drivers to SLVT left 38: 33 SE pins
-       of log-fetch registers and 5 other pins. On r19's final database
-       (scratch reading), load_slew14699 drives 79 loads within 28.1 um
-       (HPWL) and _116556_ drives 10 loads over 84.0 um: the first wants
-       its load split, the second a stronger driver or a buffer.
-     - Open. A repair of those nets that the flavour stage cannot make:
-       resizing or splitting a net needs a route, so a slew repair on the
-       ECO route's own extraction, followed by a route of the nets it
-       changes, is the next attempt.
-     - r19's flavour stage (runs/r19_clean_eco.rst)
-     - Open
+       _116556_ (BUFx3). Swapping both drivers to SLVT left 38. A scratch
+       reading of r19's SPEF found the cause of the first: the route strings
+       the net's 79 loads, which lie within 9.3 x 15.0 um, on one path of
+       2.5 kOhm in 89 segments, an Elmore delay of 83 ps; the driver's output
+       slew is 13 ps and its loads' 0.36 ns at FF. A larger or faster driver
+       cannot shorten that path.
+     - A routed slew stage after the ECO route (flow/eco_slew.tcl,
+       flow/eco_guides.tcl, flow/eco_slew_route.tcl, from dfd2b2a): on the
+       ECO route's own extraction, each net with a load over the limit is
+       split between its driver and clones of it, by runs of at most 40
+       loads along the longer side of their box, and only the changed nets
+       are routed again, beside the kept wires. Nets with a non-default
+       rule whose guides come within 2 um of a changed net's on M6 or M7
+       are routed again with them (82a3d8e): the router did not keep the
+       rule's spacing beside their kept wires.
+     - Trial r21 on r19's ECO database (runs/r21_slew_trunk_trial.rst),
+       first part (dfd2b2a): 2 clones, 6 nets routed to 0 markers, 0 pins
+       over the limit on the stage's extraction and at every corner in the
+       trial's sign-off run, whose routing rules found two M6 spacing
+       violations beside the trunk's root net; second part (82a3d8e): the
+       root net and fetch's leg routed again, 0 markers, 0 slew misses on
+       the stage's extraction; its sign-off reading is in the record
+     - Fixed in trial r21; a clean make signoff of 82a3d8e or later is to
+       be made
+   * - N20
+     - moderate
+     - The ECO route routes the trunk's wires again, and with them its
+       balance: the spread of the trunk's arrivals at the six gates went
+       from 19.7 ps (r17) to 26.4 ps (r19) against 25, with the same cells.
+       Fetch's leg arrived at 129.2 ps and port 0's at 155.7 ps.
+     - The flavour stage balances the trunk on the last extraction: a leg
+       that arrives more than 20 ps before the latest gate has its own
+       buffers swapped one flavour slower, which moves no cell and no wire,
+       step by step, and a step that takes the worst port register past
+       58 ps from the mean clock arrival (as the sign-off helper measures
+       it) is undone (flow/eco_flavour.tcl, from dfd2b2a).
+     - Trial r21, first part: two fetch buffers SLVT to LVT, spread 19.0 ps
+       (scripts/clock_report.tcl), port-register arrival 57.8 ps in the
+       trial's sign-off run, setup +13.0 ps at SS there (+20.4 ps before);
+       second part, with the root net routed again: 24.9 ps before the
+       balance, one swap, 20.2 ps after it in the stage (the second swap
+       refused by the port-register guard)
+     - Fixed in trial r21; a clean make signoff of 82a3d8e or later is to
+       be made
 
 The review also checked these without finding a fault: the 30% notch and the
 macro area, pin counts against edge lengths, the enable hop to the regional

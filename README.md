@@ -9,86 +9,98 @@ software to read over APB. It is one flat ASAP7 block with 17 SRAM macros, an
 L-shaped outline around the neighbouring DDR5 controller, and six regional
 clock gates, built for 800 MHz at the slow corner.
 
-![Routed layout of r19](runs/r19_routed.png)
+![Routed layout of trial r21](runs/r21_routed.png)
 
-The picture shows the routed design of r19: port 0 to port 3 in red, orange,
-green and blue, the scoreboard in purple, log fetch in brown, the divergence
-log and registers in pink, other cells in grey and the 17 macros as frames.
-The controller's notch is the empty north-east corner.
+The picture shows the routed design of trial r21 (second part): port 0 to
+port 3 in red, orange, green and blue, the scoreboard in purple, log fetch
+in brown, the divergence log and registers in pink, other cells in grey and
+the 17 macros as frames. The controller's notch is the empty north-east
+corner.
 
 ## Status
 
 **The design is not signed off.** Release 1.0 is commit 2af7901 (tag v1.0,
-release run r12, runs/r12_release.rst). The latest full run is r19
-(runs/r19_clean_eco.rst): `make signoff` of commit bd13b99 in a clean clone
-with an empty build folder, which stopped at the flavour stage on a crash
-of that stage; the clone was moved to fa86791, which fixes only that stage,
-and the same command run again redid the flavour stage and everything
-after it. r19 is therefore not one clean make signoff of one commit. Its
-ECO stage chains port-path hold endpoints to a margin of 25 ps, moves
-off-mean port-register clock pins to better leaf nets, and places and sizes
-the far-sink clock buffer by measurement.
+release run r12, runs/r12_release.rst).
 
-- Sign-off run of r19: **SIGNOFF FAIL**, 26 checks passed. Setup
-  (+20.4 ps at SS) and hold (+7.3 ps at FF) are met in every mode and
-  corner; drc, lvs, IR drop and power pass.
-  Electrical fails on slew (below). Slack, clocks and the record failed
-  only on their pending rows, which are removed; with them the port-register
-  arrival is met (58.4 ps against 62.5) and runs/signoff.csv is renewed from
-  this run (--record).
-- Own checks of r19: floorplan rules, SLVT share, scan shift through all
-  nine chains and the four-state reset check are met; trunk spread (26.4 ps
-  against 25), insertion and skew are missed.
+- r20 (runs/r20_clean_make.rst) is one clean `make signoff` of commit
+  a1b800a, r19's flow, in a clean clone with an empty build folder, run to
+  the end without a restart. It repeats r19's figures: SIGNOFF OPEN, 28 checks passed, electrical
+  open on its pending slew row (20 pins over 0.32 ns at SS, 28 at TT, 35 at
+  FF); setup +20.4 ps at SS, hold +7.3 ps at FF, drc, lvs and routing pass.
+  Its own checks miss the trunk spread (26.4 ps), insertion and skew.
+- The flow of 82a3d8e adds two stages after the hold ECO, tried as r21 on
+  r19's ECO database (runs/r21_slew_trunk_trial.rst), which is not a make
+  signoff:
+  - a routed slew stage (5_4_slew): each net with a load over the slew
+    limit on the ECO route's own extraction is split between its driver
+    and clones of it, and only the changed nets, with the nets of a
+    non-default rule beside them, are routed again;
+  - a trunk balance in the flavour stage (5_5_flavour): an early trunk leg's
+    own buffers go one flavour slower, guarded by the port-register
+    arrival.
+  On r21's final database the sign-off command's layout and timing checks
+  (routing, drc, lvs, electrical, slack, clocks, parasitics, ir; run with
+  --only, so no sign-off) all pass but for electrical's pending row, which
+  is now removed: 0 pins over the slew limit, setup +14.1 ps at SS, hold
+  +2.2 ps at FF, port-register arrival 58.3 ps, routing rules 0. The own
+  checks give a trunk spread of 20.2 ps (met).
+- A clean `make signoff` of 82a3d8e or later has not been made; it is the
+  next step, and the figures below that come from r21 wait on it.
 
 Open, with the cause (signoff/pending) and the runs:
 
 | Item | Figure | Cause and next step |
 |---|---|---|
-| Slew | 20 to 35 pins over 0.32 ns at each corner (r19) | the ECO route routes every net again after the slew repair, which ran on the first route's extraction; 33 log-fetch SE pins behind one BUFx24 and 5 other pins (design review N19). Next: a slew repair on the ECO route's own extraction and a route of the nets it changes |
-| Trunk spread | 26.4 ps against 25 (r19) | port 0's gate at 155.7 ps, fetch's at 129.2; 19.7 ps (met) in r17. The ECO route routes the trunk's wires again |
-| Insertion, skew | 457.0 ps, 106.7 ps (r19) | leaf trees of about 140 ps below each gate; regions, gate clones and SRAM buffers tried (r10, r11) |
+| Clean make signoff of the current flow | not made | r21's figures come from stages run one by one on r19's database; a clean run of 82a3d8e or later takes about six hours |
+| Insertion, skew | 457.0 ps, 106.7 ps (r19, r20) | leaf trees of about 140 ps below each gate; regions, gate clones and SRAM buffers tried (r10, r11) |
+
+Fixed in trial r21 and waiting on the clean run: slew (r19 and r20: 20 to
+35 pins over 0.32 ns at each corner; design review N19) and the trunk
+spread (26.4 ps in r19 and r20; N20).
 
 CI runs the sign-off command's source checks at three cores from commit
-fa57925. CI of 3bc5b59 passed in 847 s (14.1 minutes) in a clean clone with
-an empty HOME, with r19's own checks running beside it (CI of b8df504: 694 s with
-nothing beside it).
+fa57925. CI of 82a3d8e passed in 857 s (14.3 minutes) in a clean clone with
+an empty HOME, with r20's sign-off and r21's sign-off reading running beside
+it (CI of b8df504: 694 s with nothing beside it).
 
 ## Targets and results
 
-All figures are from r19, the full run of bd13b99 resumed at fa86791
-(runs/r19_clean_eco.rst), unless the row names another run. Clock figures are at SS, extracted, from
+Figures are from r20, the clean make signoff of a1b800a
+(runs/r20_clean_make.rst), unless the row names another run; r21 is the
+trial of the current flow's new stages on r19's database
+(runs/r21_slew_trunk_trial.rst). Clock figures are at SS, extracted, from
 scripts/clock_report.tcl; timing, electrical, IR and layout figures are the
 sign-off run's.
 
 | Target | Specification | Result | From | Status |
 |---|---|---|---|---|
-| Setup at SS, func | slack not negative | +20.4 ps | r19 sign-off | met |
-| Hold at every corner | slack not negative | +7.3 ps at FF | r19 sign-off | met |
+| Setup at SS, func | slack not negative | +20.4 ps (r21 trial: +14.1 ps) | r20 sign-off | met |
+| Hold at every corner | slack not negative | +7.3 ps at FF (r21 trial: +2.2 ps) | r20 sign-off | met |
 | Clock-gating checks of the six gates | slack not negative | worst setup +644.2 ps (SS), hold +167.1 ps (FF), both modes | r12, scripts/gate_checks.tcl | met |
-| Trunk delay to each regional gate | at most 160 ps | 129.2 to 155.7 ps, branch 140.3 ps | r19 | met |
-| Spread of the trunk delays | at most 25 ps | 26.4 ps (19.7 ps, met, in r17) | r19 | missed |
-| Insertion delay | at most 350 ps | 457.0 ps | r19 | missed |
-| Skew over flop and SRAM clock pins | at most 80 ps | 106.7 ps | r19 | missed |
-| core_clk flops behind a regional gate | at least 90% | 98.96% (19,709 of 19,917) | r19 | met |
-| Port-register arrival from the mean | at most 62.5 ps | 58.4 ps | r19 sign-off | met |
-| SLVT share | at most 32% of cells | 12.5% of 133,788 cells | r19 | met |
-| Utilization of the L | 53% to 65% | 61.0% routed | r19 | met |
+| Trunk delay to each regional gate | at most 160 ps | 129.2 to 155.7 ps, branch 140.3 ps | r20 | met |
+| Spread of the trunk delays | at most 25 ps | 20.2 ps (26.4 ps in r19 and r20) | r21 trial | met in the trial |
+| Insertion delay | at most 350 ps | 457.0 ps | r20 | missed |
+| Skew over flop and SRAM clock pins | at most 80 ps | 106.7 ps | r20 | missed |
+| core_clk flops behind a regional gate | at least 90% | 98.96% (19,709 of 19,917) | r20 | met |
+| Port-register arrival from the mean | at most 62.5 ps | 58.4 ps (r21 trial: 58.3 ps) | r20 sign-off | met |
+| SLVT share | at most 32% of cells | 12.5% of 133,788 cells | r20 | met |
+| Utilization of the L | 53% to 65% | 61.0% routed | r20 | met |
 | Outline | die at most 88,960 um2 | 278 x 320 um, 88,960 um2 | r12 sign-off | met |
-| Static IR drop | at most 2.5% per rail | 1.67% worst rail | r19 sign-off | met |
+| Static IR drop | at most 2.5% per rail | 1.67% worst rail | r20 sign-off | met |
 | Global route overflow | none | 0 | r12 | met |
-| Detailed routing | no marker | router 0 markers; sign-off routing 5 of 5 | r19 | met |
-| DRC, LVS | no class of error beyond a stock block's | drc 3 of 3, lvs 7 of 7 | r19 sign-off | met |
+| Detailed routing | no marker | router 0 markers; sign-off routing 5 of 5 (also in the r21 trial) | r20 | met |
+| DRC, LVS | no class of error beyond a stock block's | drc 3 of 3, lvs 7 of 7 (also in the r21 trial) | r20 sign-off | met |
 | GDS with the platform's layer map | streamed, cells as instances | streamed, no orphan cells, read back in KLayout | r12 | met |
-| Clock trees and clock slew | sign-off clocks | clock slew 55.6 ps at TT, every item met | r19 sign-off | met |
-| Slew, capacitance, port buffers | sign-off electrical | slew: 20 pins over 0.32 ns at SS, 28 at TT, 35 at FF (every item met in r17) | r19 sign-off | missed |
-| Power, workload at TT | stated | 102.6 mW | r19 sign-off | -- |
+| Clock trees and clock slew | sign-off clocks | clock slew 55.6 ps at TT, every item met | r20 sign-off | met |
+| Slew, capacitance, port buffers | sign-off electrical | 0 pins over, worst 0.305 ns at SS (r19 and r20: 20 pins over at SS, 28 at TT, 35 at FF) | r21 trial, sign-off --only | met in the trial |
+| Power, workload at TT | stated | 102.6 mW | r20 sign-off | -- |
 | Replay throughput, workload run | at least 0.99 log words a cycle | 1.000 | r12 sign-off (bench, goals) | met |
 | Size | 100,000 cells planned | 96,601 without buffers and ties (1.0647e5 in all); sign-off size passes, at most 150,000 | r12 sign-off | met |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 (survivors listed) | r12 sign-off | met |
 | Coverage | 90% of lines and branches | 99.2% of lines, 98.1% of branches | CI | met |
 | Clock-domain crossings | every crossing listed with its scheme | 6 of 6 | r12 sign-off | met |
 | Equivalence with the synthesized netlist | proved | 6 of 6, and rtl 6 of 6 | r12 sign-off | met |
-| Scan shift through every chain | every chain | 9 of 9 on the final netlist | r19 own checks | met |
+| Scan shift through every chain | every chain | 9 of 9 on the final netlist | r20 own checks | met |
 | Hand-off views | built and read back | every view read back at SS, TT and FF | r19 | met |
 
 The table of runs is runs/runs.rst.
@@ -114,7 +126,7 @@ placed database and the floorplan rule check. Other targets:
 | `make check-floorplan`, `make early` | floorplan rules and early sign-off on the placed database |
 | `make scan-stitch`, `make scan-shift` | scan chains by placement, and a shift through all nine |
 | `make clock-trunk`, `make clock-tree`, `make clock-report` | trunk, leaf trees, and the clock figures against their targets |
-| `make route` | timing repair at both corners, global and detailed routing, the ECO stage, final database and GDS |
+| `make route` | timing repair at both corners, global and detailed routing, the hold ECO, the routed slew stage, the flavour stage, final database and GDS |
 | `make handoff` | GDS, abstract LEF, netlist, SPEF, SDC of both modes and a Liberty model a corner |
 | `make signoff` | everything from the sources, then `signoff run` with every check and the own checks (scripts/own_checks.sh) |
 | `make trunk-report`, `make gate-checks` | trunk figures at SS and FF from the final database, and the clock-gating checks of the six gates in both modes |
