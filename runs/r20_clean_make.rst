@@ -55,3 +55,8 @@ Own checks (make signoff's scripts/own_checks.sh): floorplan, SLVT share,
 scan shift through nine chains and the reset check met; the clock report
 missed trunk spread (26.4 ps), insertion (457.0 ps) and skew (106.7 ps),
 r19's figures. The trunk report then failed on the spread, as in r19.
+
+make then ran the hand-off check, which read back all eleven views (the
+netlist, the GDS, and at SS, TT and FF the block in each mode and the
+model), and ended with exit 2, for the sign-off run's open item and the own
+checks' misses. The whole run took 19,569 s (5.4 hours).

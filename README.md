@@ -101,7 +101,7 @@ sign-off run's.
 | Clock-domain crossings | every crossing listed with its scheme | 6 of 6 | r12 sign-off | met |
 | Equivalence with the synthesized netlist | proved | 6 of 6, and rtl 6 of 6 | r12 sign-off | met |
 | Scan shift through every chain | every chain | 9 of 9 on the final netlist | r20 own checks | met |
-| Hand-off views | built and read back | every view read back at SS, TT and FF | r19 | met |
+| Hand-off views | built and read back | every view read back at SS, TT and FF | r20 | met |
 
 The table of runs is runs/runs.rst.
 
