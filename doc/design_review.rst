@@ -706,9 +706,10 @@ WINDOW_DEPTH 512.
        trial's sign-off run, whose routing rules found two M6 spacing
        violations beside the trunk's root net; second part (82a3d8e): the
        root net and fetch's leg routed again, 0 markers, 0 slew misses on
-       the stage's extraction; its sign-off reading is in the record
-     - Fixed in trial r21; a clean make signoff of 82a3d8e or later is to
-       be made
+       the stage's extraction; its sign-off reading is in the record.
+       r22, one clean make signoff of ac28ffa (runs/r22_clean_make.rst):
+       the same 2 clones and 12 nets, electrical 13 of 13, routing 5 of 5
+     - Fixed (r22)
    * - N20
      - moderate
      - The ECO route routes the trunk's wires again, and with them its
@@ -726,9 +727,10 @@ WINDOW_DEPTH 512.
        trial's sign-off run, setup +13.0 ps at SS there (+20.4 ps before);
        second part, with the root net routed again: 24.9 ps before the
        balance, one swap, 20.2 ps after it in the stage (the second swap
-       refused by the port-register guard)
-     - Fixed in trial r21; a clean make signoff of 82a3d8e or later is to
-       be made
+       refused by the port-register guard). r22, one clean make signoff of
+       ac28ffa: the same swap, 20.2 ps in the clock report, port-register
+       arrival 58.3 ps in sign-off
+     - Fixed (r22)
 
 The review also checked these without finding a fault: the 30% notch and the
 macro area, pin counts against edge lengths, the enable hop to the regional

@@ -50,6 +50,9 @@ r20   clean make signoff of a1b800a        GDS, sign-off    +20.4     0.0       
 r21   trial on r19's ECO database: slew    GDS, sign-off    +14.1     0.0        +2.2      0          0     --
       stage and trunk balance (dfd2b2a),   with --only
       rule nets routed again (82a3d8e)
+r22   clean make signoff of ac28ffa        GDS, sign-off    +14.1     0.0        +2.2      0          0     18,182
+      (slew stage, trunk balance):
+      SIGNOFF PASS
 ===== ==================================== ================ ========= ========== ========= ========== ===== ===========
 
 Records: r01_first_synthesis.rst, r02_placement_ready_paths.rst,
@@ -58,8 +61,8 @@ r06's clock tree and runs/r06_clock_report.txt), r06_first_full_pass.rst,
 r07_routed_pass.rst (with r07_clock_report.txt), r08_eco.rst,
 r10_congestion_and_clock.rst, r11_release.rst, r12_release.rst,
 r13_slew_and_notch.rst, r14_routed_eco.rst, r15_clean_eco.rst (with r16) and
-r17_clean_eco.rst (with r18), r19_clean_eco.rst, r20_clean_make.rst and
-r21_slew_trunk_trial.rst. r13's figures are the hold stage's own, on its
+r17_clean_eco.rst (with r18), r19_clean_eco.rst, r20_clean_make.rst,
+r21_slew_trunk_trial.rst and r22_clean_make.rst. r13's figures are the hold stage's own, on its
 routed and extracted input, before it was killed; r14's and r16's are their ECO stage's own after
 the route, extracted. r21's are its second part's, from a sign-off run with --only
 (routing, drc, lvs, electrical, slack, clocks, parasitics, ir), so without a cell area. r10's figures are from

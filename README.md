@@ -9,54 +9,38 @@ software to read over APB. It is one flat ASAP7 block with 17 SRAM macros, an
 L-shaped outline around the neighbouring DDR5 controller, and six regional
 clock gates, built for 800 MHz at the slow corner.
 
-![Routed layout of trial r21](runs/r21_routed.png)
+![Routed layout of r22](runs/r22_routed.png)
 
-The picture shows the routed design of trial r21 (second part): port 0 to
-port 3 in red, orange, green and blue, the scoreboard in purple, log fetch
-in brown, the divergence log and registers in pink, other cells in grey and
-the 17 macros as frames. The controller's notch is the empty north-east
-corner.
+The picture shows the routed design of r22, the clean make signoff of
+ac28ffa: port 0 to port 3 in red, orange, green and blue, the scoreboard in
+purple, log fetch in brown, the divergence log and registers in pink, other
+cells in grey and the 17 macros as frames. The controller's notch is the
+empty north-east corner.
 
 ## Status
 
-**The design is not signed off.** Release 1.0 is commit 2af7901 (tag v1.0,
-release run r12, runs/r12_release.rst).
+**The sign-off command gives SIGNOFF PASS** for samburu_rpe from one clean
+`make signoff` of commit ac28ffa (r22, runs/r22_clean_make.rst): 29 checks
+passed, none open; setup +14.1 ps at SS, hold +2.2 ps at FF, port skew 58.3
+ps, IR 1.674%, drc, lvs and routing pass. Two of the project's own clock
+targets are still missed, insertion and skew, so `make signoff` ends with
+exit 2; they stay in signoff/pending. Release 1.0 is commit 2af7901 (tag
+v1.0, release run r12, runs/r12_release.rst).
 
-- r20 (runs/r20_clean_make.rst) is one clean `make signoff` of commit
-  a1b800a, r19's flow, in a clean clone with an empty build folder, run to
-  the end without a restart. It repeats r19's figures: SIGNOFF OPEN, 28 checks passed, electrical
-  open on its pending slew row (20 pins over 0.32 ns at SS, 28 at TT, 35 at
-  FF); setup +20.4 ps at SS, hold +7.3 ps at FF, drc, lvs and routing pass.
-  Its own checks miss the trunk spread (26.4 ps), insertion and skew.
-- The flow of 82a3d8e adds two stages after the hold ECO, tried as r21 on
-  r19's ECO database (runs/r21_slew_trunk_trial.rst), which is not a make
-  signoff:
-  - a routed slew stage (5_4_slew): each net with a load over the slew
-    limit on the ECO route's own extraction is split between its driver
-    and clones of it, and only the changed nets, with the nets of a
-    non-default rule beside them, are routed again;
-  - a trunk balance in the flavour stage (5_5_flavour): an early trunk leg's
-    own buffers go one flavour slower, guarded by the port-register
-    arrival.
-  On r21's final database the sign-off command's layout and timing checks
-  (routing, drc, lvs, electrical, slack, clocks, parasitics, ir; run with
-  --only, so no sign-off) all pass but for electrical's pending row, which
-  is now removed: 0 pins over the slew limit, setup +14.1 ps at SS, hold
-  +2.2 ps at FF, port-register arrival 58.3 ps, routing rules 0. The own
-  checks give a trunk spread of 20.2 ps (met).
-- A clean `make signoff` of 82a3d8e or later has not been made; it is the
-  next step, and the figures below that come from r21 wait on it.
+r22 ran in a clean clone with an empty build folder, without a stop or a
+restart, in 21,215 s. It is the first clean run of the routed slew stage
+(5_4_slew) and the trunk balance in the flavour stage (5_5_flavour), which
+r21 had tried by hand (runs/r21_slew_trunk_trial.rst); every stage repeated
+r21's figures.
 
 Open, with the cause (signoff/pending) and the runs:
 
 | Item | Figure | Cause and next step |
 |---|---|---|
-| Clean make signoff of the current flow | not made | r21's figures come from stages run one by one on r19's database; a clean run of 82a3d8e or later takes about six hours |
-| Insertion, skew | 457.0 ps, 106.7 ps (r19, r20) | leaf trees of about 140 ps below each gate; regions, gate clones and SRAM buffers tried (r10, r11) |
+| Insertion, skew | 455.3 ps, 106.5 ps (r22) | leaf trees of about 140 ps below each gate, plus balance pads and the SRAM buffers; regions, gate clones and SRAM buffers tried (r10, r11) |
 
-Fixed in trial r21 and waiting on the clean run: slew (r19 and r20: 20 to
-35 pins over 0.32 ns at each corner; design review N19) and the trunk
-spread (26.4 ps in r19 and r20; N20).
+Weaknesses: hold at FF is +2.2 ps, just above the flavour stage's 2 ps
+margin; the trunk balance stops after one swap, on the port-register guard.
 
 CI runs the sign-off command's source checks at three cores from commit
 fa57925. CI of 82a3d8e passed in 857 s (14.3 minutes) in a clean clone with
@@ -65,43 +49,43 @@ it (CI of b8df504: 694 s with nothing beside it).
 
 ## Targets and results
 
-Figures are from r20, the clean make signoff of a1b800a
-(runs/r20_clean_make.rst), unless the row names another run; r21 is the
-trial of the current flow's new stages on r19's database
-(runs/r21_slew_trunk_trial.rst). Clock figures are at SS, extracted, from
+Figures are from r22, the clean make signoff of ac28ffa
+(runs/r22_clean_make.rst), unless the row names another run; r20 is the
+clean make signoff of a1b800a before the slew stage and the trunk balance
+(runs/r20_clean_make.rst). Clock figures are at SS, extracted, from
 scripts/clock_report.tcl; timing, electrical, IR and layout figures are the
 sign-off run's.
 
 | Target | Specification | Result | From | Status |
 |---|---|---|---|---|
-| Setup at SS, func | slack not negative | +20.4 ps (r21 trial: +14.1 ps) | r20 sign-off | met |
-| Hold at every corner | slack not negative | +7.3 ps at FF (r21 trial: +2.2 ps) | r20 sign-off | met |
+| Setup at SS, func | slack not negative | +14.1 ps (r20: +20.4 ps) | r22 sign-off | met |
+| Hold at every corner | slack not negative | +2.2 ps at FF (r20: +7.3 ps) | r22 sign-off | met |
 | Clock-gating checks of the six gates | slack not negative | worst setup +644.2 ps (SS), hold +167.1 ps (FF), both modes | r12, scripts/gate_checks.tcl | met |
-| Trunk delay to each regional gate | at most 160 ps | 129.2 to 155.7 ps, branch 140.3 ps | r20 | met |
-| Spread of the trunk delays | at most 25 ps | 20.2 ps (26.4 ps in r19 and r20) | r21 trial | met in the trial |
-| Insertion delay | at most 350 ps | 457.0 ps | r20 | missed |
-| Skew over flop and SRAM clock pins | at most 80 ps | 106.7 ps | r20 | missed |
-| core_clk flops behind a regional gate | at least 90% | 98.96% (19,709 of 19,917) | r20 | met |
-| Port-register arrival from the mean | at most 62.5 ps | 58.4 ps (r21 trial: 58.3 ps) | r20 sign-off | met |
-| SLVT share | at most 32% of cells | 12.5% of 133,788 cells | r20 | met |
-| Utilization of the L | 53% to 65% | 61.0% routed | r20 | met |
+| Trunk delay to each regional gate | at most 160 ps | 134.1 to 154.3 ps, branch 138.9 ps | r22 | met |
+| Spread of the trunk delays | at most 25 ps | 20.2 ps (26.4 ps in r19 and r20) | r22 | met |
+| Insertion delay | at most 350 ps | 455.3 ps | r22 | missed |
+| Skew over flop and SRAM clock pins | at most 80 ps | 106.5 ps | r22 | missed |
+| core_clk flops behind a regional gate | at least 90% | 98.96% (19,709 of 19,917) | r22 | met |
+| Port-register arrival from the mean | at most 62.5 ps | 58.3 ps (r20: 58.4 ps) | r22 sign-off | met |
+| SLVT share | at most 32% of cells | 12.5% of 133,790 cells | r22 | met |
+| Utilization of the L | 53% to 65% | 61.0% routed | r22 | met |
 | Outline | die at most 88,960 um2 | 278 x 320 um, 88,960 um2 | r12 sign-off | met |
-| Static IR drop | at most 2.5% per rail | 1.67% worst rail | r20 sign-off | met |
+| Static IR drop | at most 2.5% per rail | 1.67% worst rail | r22 sign-off | met |
 | Global route overflow | none | 0 | r12 | met |
-| Detailed routing | no marker | router 0 markers; sign-off routing 5 of 5 (also in the r21 trial) | r20 | met |
-| DRC, LVS | no class of error beyond a stock block's | drc 3 of 3, lvs 7 of 7 (also in the r21 trial) | r20 sign-off | met |
+| Detailed routing | no marker | router 0 markers; sign-off routing 5 of 5 | r22 | met |
+| DRC, LVS | no class of error beyond a stock block's | drc 3 of 3, lvs 7 of 7 | r22 sign-off | met |
 | GDS with the platform's layer map | streamed, cells as instances | streamed, no orphan cells, read back in KLayout | r12 | met |
-| Clock trees and clock slew | sign-off clocks | clock slew 55.6 ps at TT, every item met | r20 sign-off | met |
-| Slew, capacitance, port buffers | sign-off electrical | 0 pins over, worst 0.305 ns at SS (r19 and r20: 20 pins over at SS, 28 at TT, 35 at FF) | r21 trial, sign-off --only | met in the trial |
-| Power, workload at TT | stated | 102.6 mW | r20 sign-off | -- |
+| Clock trees and clock slew | sign-off clocks | clock slew 55.6 ps at TT, every item met | r22 sign-off | met |
+| Slew, capacitance, port buffers | sign-off electrical | 0 pins over, electrical 13 of 13 (r19 and r20: 20 pins over at SS, 28 at TT, 35 at FF) | r22 sign-off | met |
+| Power, workload at TT | stated | 102.6 mW | r22 sign-off | -- |
 | Replay throughput, workload run | at least 0.99 log words a cycle | 1.000 | r12 sign-off (bench, goals) | met |
 | Size | 100,000 cells planned | 96,601 without buffers and ties (1.0647e5 in all); sign-off size passes, at most 150,000 | r12 sign-off | met |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 (survivors listed) | r12 sign-off | met |
 | Coverage | 90% of lines and branches | 99.2% of lines, 98.1% of branches | CI | met |
 | Clock-domain crossings | every crossing listed with its scheme | 6 of 6 | r12 sign-off | met |
 | Equivalence with the synthesized netlist | proved | 6 of 6, and rtl 6 of 6 | r12 sign-off | met |
-| Scan shift through every chain | every chain | 9 of 9 on the final netlist | r20 own checks | met |
-| Hand-off views | built and read back | every view read back at SS, TT and FF | r20 | met |
+| Scan shift through every chain | every chain | 9 of 9 on the final netlist | r22 own checks | met |
+| Hand-off views | built and read back | every view read back at SS, TT and FF | r22 | met |
 
 The table of runs is runs/runs.rst.
 
