@@ -43,7 +43,8 @@ Weaknesses: hold at FF is +2.2 ps, just above the flavour stage's 2 ps
 margin; the trunk balance stops after one swap, on the port-register guard.
 
 CI runs the sign-off command's source checks at three cores from commit
-fa57925. CI of 82a3d8e passed in 857 s (14.3 minutes) in a clean clone with
+fa57925. .ci/run of 0fa32a3 passed in 791 s in a clean clone with an empty
+HOME, with nothing beside it. CI of 82a3d8e passed in 857 s (14.3 minutes) in a clean clone with
 an empty HOME, with r20's sign-off and r21's sign-off reading running beside
 it (CI of b8df504: 694 s with nothing beside it).
 
