@@ -38,10 +38,55 @@ module rpe_apb_bridge (
     wire acknowledge_pclk;
     wire access_phase = apb_psel & apb_penable & ~apb_pready;
 
-    // pclk side
+    // pclk side: the handshake. A request, once raised, completes its
+    // handshake through a pclk reset. waiting marks that the access which
+    // raised it is still in its access phase. A result for a waiting access
+    // that cannot take it at once, because the bridge is in pclk reset, is
+    // kept as served until that access completes with it, and a result whose
+    // access has ended is dropped. So an access held through a pclk reset
+    // takes effect once, and no later access gets another's result. Only the
+    // core reset, as this side sees it, clears the handshake.
+    reg waiting;
+    reg served;
+    reg [31:0] served_rdata;
+    reg served_error;
+    wire access_held = apb_psel & apb_penable;
+    wire complete = request & acknowledge_pclk;
+    wire raise = pclk_rst_n & access_phase & ~request & ~acknowledge_pclk & ~served;
+
+    always @(posedge pclk) begin
+        if (!core_rst_pclk_n) begin
+            request <= 1'b0;
+            waiting <= 1'b0;
+            served <= 1'b0;
+        end else begin
+            if (complete)
+                request <= 1'b0;
+            else if (raise)
+                request <= 1'b1;
+
+            if (raise)
+                waiting <= 1'b1;
+            else if (~access_held)
+                waiting <= 1'b0;
+
+            if (complete & waiting & access_held & ~(pclk_rst_n & access_phase))
+                served <= 1'b1;
+            else if (~access_held | apb_pready)
+                served <= 1'b0;
+        end
+    end
+
+    always @(posedge pclk) begin
+        if (complete) begin
+            served_rdata <= reg_rdata;
+            served_error <= reg_error;
+        end
+    end
+
+    // pclk side: the APB outputs
     always @(posedge pclk) begin
         if (!pclk_rst_n) begin
-            request <= 1'b0;
             apb_pready <= 1'b0;
             apb_pslverr <= 1'b0;
             apb_prdata <= 32'h0;
@@ -49,28 +94,26 @@ module rpe_apb_bridge (
             apb_pready <= 1'b0;
             apb_pslverr <= 1'b0;
         end else if (!core_rst_pclk_n) begin
-            request <= 1'b0;
             if (access_phase & reset_wait[3]) begin
                 apb_pready <= 1'b1;
                 apb_pslverr <= 1'b1;
                 apb_prdata <= 32'h0;
             end
-        end else if (access_phase) begin
-            if (request & acknowledge_pclk) begin
-                request <= 1'b0;
-                apb_pready <= 1'b1;
-                apb_pslverr <= reg_error;
-                apb_prdata <= reg_rdata;
-            end else if (!request & !acknowledge_pclk) begin
-                request <= 1'b1;
-            end
+        end else if (access_phase & served) begin
+            apb_pready <= 1'b1;
+            apb_pslverr <= served_error;
+            apb_prdata <= served_rdata;
+        end else if (access_phase & complete & waiting) begin
+            apb_pready <= 1'b1;
+            apb_pslverr <= reg_error;
+            apb_prdata <= reg_rdata;
         end
     end
 
-    // An access waits up to eight cycles for the core to leave reset, because
+    // An access waits up to nine cycles for the core to leave reset, because
     // the release reaches this side through u_core_reset_in_pclk four cycles
     // late. Only an access that finds the core still in reset after that ends
-    // with PSLVERR.
+    // with PSLVERR, in the tenth cycle.
     always @(posedge pclk) begin
         if (!pclk_rst_n | ~access_phase | core_rst_pclk_n)
             reset_wait <= 4'd0;

@@ -12,6 +12,7 @@ module rpe_clock_control (
     input [3:0] wake_port,
     output clk_fetch,
     output clk_sb,
+    output sb_running,
     output [3:0] clk_port
 );
 
@@ -31,6 +32,9 @@ module rpe_clock_control (
             enable_port <= port_busy | wake_port | {4{clock_force}};
         end
     end
+
+    // The scoreboard gate passes the next edge; the merge takes entries only then
+    assign sb_running = enable_sb;
 
     rpe_clock_gate u_cg_fetch (
         .clk(clk),

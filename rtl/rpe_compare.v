@@ -2,9 +2,13 @@
 // are taken round robin, one a cycle, and written to a circular log in one
 // 256x64 macro. The oldest entry is kept in a head register for APB. When
 // the log is full, offered entries are still taken but dropped and counted.
+// An entry is taken only at an edge that the scoreboard region's gate passes
+// (running high), so a lane that raises its entry while that clock is stopped
+// holds it until the region wakes on busy.
 module rpe_compare (
     input clk,
     input rst_n,
+    input running,
     input replay_start,
     input [4:0] src_valid,
     input [319:0] src_entry,
@@ -54,8 +58,9 @@ module rpe_compare (
             offered_entry = offered_entry | (src_entry[64*source +: 64] & {64{grant[source]}});
     end
 
-    // Accepts pause while a head refill waits for the macro
-    assign src_ready = refill_pending ? 5'b0 : grant;
+    // Accepts pause while a head refill waits for the macro or while the
+    // region's gate will not pass the next edge
+    assign src_ready = (refill_pending | ~running) ? 5'b0 : grant;
 
     wire accept = |src_ready;
     wire pop = pop_request & div_head_valid;

@@ -72,6 +72,7 @@ module rpe_log_fetch #(
     // Read requests
     reg [26:0] next_word;
     reg [31:0] words_left;
+    reg [31:0] replay_words;   // LOG_WORDS as it was at replay_start, which ends the replay
     reg [3:0] outstanding;
     reg [26:0] request_word;
     reg [3:0] request_len;
@@ -101,6 +102,7 @@ module rpe_log_fetch #(
         if (replay_start) begin
             next_word <= log_base[31:5];
             words_left <= log_words;
+            replay_words <= log_words;
         end else if (load_request) begin
             next_word <= next_word + {22'h0, burst_words};
             words_left <= words_left - {27'h0, burst_words};
@@ -426,7 +428,7 @@ module rpe_log_fetch #(
     // Replay state, outputs to the scoreboard and clock control
     wire pipe_empty = (buffer_used == 3'd0) & ~stage_valid & (write_now == 16'h0) & (rec_commit == 4'h0)
         & ~commit_tail & ~pending_error & ~err_valid & (outstanding == 4'd0) & ~log_arvalid;
-    wire done_now = active & (fetch_count == log_words) & pipe_empty;
+    wire done_now = active & (fetch_count == replay_words) & pipe_empty;
 
     always @(posedge clk) begin
         if (!rst_n) begin

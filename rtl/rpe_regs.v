@@ -109,11 +109,11 @@ module rpe_regs #(
         endcase
     end
 
+    // Read data and error are written only with reg_valid and take no reset,
+    // so they stay as served while the bridge's pclk side completes a read,
+    // even through a core reset.
     always @(posedge clk) begin
-        if (!rst_n) begin
-            reg_rdata <= 32'h0;
-            reg_error <= 1'b0;
-        end else if (reg_valid) begin
+        if (reg_valid) begin
             reg_rdata <= (mapped & ~reg_write) ? read_value : 32'h0;
             reg_error <= ~mapped;
         end

@@ -187,6 +187,7 @@ module samburu_rpe (
     wire core_rst_pclk_n;
     wire clk_fetch;
     wire clk_sb;
+    wire sb_running;
     wire [3:0] clk_port;
 
     // Registers
@@ -323,6 +324,7 @@ module samburu_rpe (
         .wake_port(wake_port),
         .clk_fetch(clk_fetch),
         .clk_sb(clk_sb),
+        .sb_running(sb_running),
         .clk_port(clk_port)
     );
 
@@ -733,6 +735,7 @@ module samburu_rpe (
 
     rpe_compare u_compare (
         .clk(clk_sb),
+        .running(sb_running),
         .rst_n(rst_n),
         .replay_start(replay_start),
         .src_valid({err_valid, mis_valid}),

@@ -24,6 +24,7 @@ module rpe_compare_tb;
     rpe_compare dut (
         .clk(clk),
         .rst_n(rst_n),
+        .running(1'b1),
         .replay_start(replay_start),
         .src_valid(src_valid),
         .src_entry(src_entry),
