@@ -232,7 +232,7 @@ WINDOW_DEPTH 512.
        ends with PSLVERR, because the pclk side learns of the release four
        pclk cycles late. The requirements ask for an access in the first
        cycle after each reset to be served.
-     - An access that finds the core in reset waits up to eight pclk cycles
+     - An access that finds the core in reset waits up to nine pclk cycles
        in its access phase and is served if the release arrives in that
        time. The interface states it.
      - core_reset (found there), rpe_apb_bridge_tb.sv

@@ -313,7 +313,7 @@ core_rst_n rises.
 A core reset alone leaves the APB side running. The APB side sees the core in
 reset from the third pclk edge after core_rst_n falls until the fourth or
 fifth after it rises. An access that finds the core in reset waits up to
-eight pclk cycles with PREADY low. It is served normally if the reset ends in
+nine pclk cycles with PREADY low. It is served normally if the reset ends in
 that time, so an access in the first pclk cycle after core_rst_n rises
 succeeds. Otherwise it ends with PSLVERR, reads 0 and has no effect. irq falls
 once the cleared interrupt has crossed into pclk.

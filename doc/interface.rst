@@ -104,8 +104,10 @@ tgtN_rlast      in    1      Last read beat
 
 The address and attribute fields are copied from the log record unchanged.
 WDATA and WSTRB are copied from the log's write beats, and WLAST is high on
-beat AWLEN. Each port keeps at most 16 transactions outstanding (issued and not
-yet answered by their B beat or last R beat).
+beat AWLEN. Each port keeps at most 16 transactions issued and not yet
+retired. Transactions retire in issue order, each once its B beat or last R
+beat has been taken and compared, so an unanswered transaction stops the port
+after 15 younger ones.
 
 APB (``apb_``) and interrupt, pclk
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -129,7 +131,7 @@ register file is in the core_clk domain. PSLVERR is high for an address that
 is not in the register map and for an access while the core is in reset. The
 APB side learns of a core reset within three pclk cycles and of its release
 four pclk cycles late, so an access that finds the core in reset waits up to
-eight pclk cycles in its access phase. If the release arrives in that time the
+nine pclk cycles in its access phase. If the release arrives in that time the
 access is served normally, so an access in the first cycle after core_rst_n
 rises succeeds. Otherwise it ends with PSLVERR.
 
@@ -156,9 +158,11 @@ Kind   Name     Contents
 A record entry is followed at once by its AxLEN + 1 beat entries, all for the
 record's port. A write's beats carry its write data, and a read's beats carry
 the expected read data. The engine takes exactly AxLEN + 1 entries after a
-record as its beats. A beat entry whose kind is not 2 or whose port differs
-from the record's is used all the same, and is reported as a bad entry. Bits
-251:160 of every entry are ignored.
+record as its beats. A log must not end inside a record. If LOG_WORDS ends
+before a record's last beat entry, that record never issues and the replay
+does not end until a core reset. A beat entry whose kind is not 2 or whose
+port differs from the record's is used all the same, and is reported as a bad
+entry. Bits 251:160 of every entry are ignored.
 
 Record (bits 127:0 of a record entry)
 
@@ -289,25 +293,30 @@ Bits    Field      Meaning
 20:18   cause      0 read data, 1 read response, 2 write response, 3 RLAST,
                    4 unexpected ID, 5 bad dependency, 6 bad entry,
                    7 log read error
-28:21   beat       Beat index within the burst (0 for causes 2, 4, 5, 7)
+28:21   beat       Beat index within the burst (0 for causes 2, 4, 5, 7, and
+                   for a cause 6 entry between records)
 31:29   reserved   0
 47:32   detail     Cause 0: mismatching byte lanes. Causes 1, 2, 3:
                    expected value in 33:32 and received value in 35:34
                    (bit 32 and bit 34 for RLAST). Cause 4: the ID in 35:32.
                    Cause 6: the entry's kind in 33:32 and port in 35:34.
                    Cause 7: RRESP in 33:32. Otherwise 0.
-55:48   got_byte   Cause 0: received byte of the lowest mismatching lane
-63:56   exp_byte   Cause 0: expected byte of that lane
+55:48   got_byte   Cause 0: received byte of the lowest mismatching lane.
+                   Otherwise 0.
+63:56   exp_byte   Cause 0: expected byte of that lane. Otherwise 0.
 ======= ========== ===========================================================
 
 For causes 5, 6 and 7 the seq and port fields give the record being fetched
-(for cause 7, the record that the failing beat belongs to, or the next record
-number between records). For cause 4, seq is 0.
+(for cause 7, the record that the failing beat belongs to, or, between
+records, the next record number and the entry's own port). For cause 4, seq is
+0.
 
 The divergence log holds 256 entries. When it is full, new mismatches are
 dropped and counted in DIV_STATUS.lost, and STATUS.div_overflow is set; the
 stored entries are kept. Mismatches from the four ports and from fetch that
-arise in one cycle are all logged, in an order that the ports do not fix.
+arise in one cycle are all logged, in an order that the ports do not fix. The
+entries of one port are logged in the order of its response beats, and those
+of fetch in log order.
 
 Registers
 ---------
@@ -328,7 +337,10 @@ Offset  Name            Access Function
 0x00C   IRQ_ENABLE      RW     [5:1] enable for STATUS[5:1]
 0x010   LOG_BASE        RW     Byte address of the log, [4:0] read 0
 0x014   LOG_WORDS       RW     Number of log entries to replay
-0x018   FETCH_COUNT     RO     Log entries taken so far in this replay
+0x018   FETCH_COUNT     RO     Log entries that fetch has taken into the
+                               queues so far in this replay, up to four
+                               fewer than the log port's R beats while it
+                               runs
 0x01C   SEQUENCE        RO     [15:0] oldest incomplete record,
                                [31:16] next sequence number to be fetched
 0x020   DIV_STATUS      RO     [8:0] entries held (0 to 256),
@@ -349,14 +361,15 @@ Offset  Name            Access Function
 ======= =============== ====== ===============================================
 
 Every other offset up to 0xFFC answers with PSLVERR, reads 0 and ignores
-writes. All registers reset to 0.
+writes. All registers except CONFIG reset to 0.
 
 CTRL.start starts a replay when STATUS.busy is 0: sequence numbers, tick
 counts, FETCH_COUNT, PORT_ISSUED, PORT_DONE and DIV_STATUS.lost restart from
-0, and STATUS.busy rises. A start while busy is ignored. CTRL.pause stops fetch
-from requesting further log bursts; records already fetched go on. A replay
-with LOG_WORDS of 0 ends at once. CTRL.clock_force holds every regional clock
-gate open and has no other effect at the ports.
+0, and STATUS.busy rises. A start while busy is ignored, and the same write
+still sets pause and clock_force. CTRL.pause stops fetch from requesting
+further log bursts; records already fetched go on. A replay with LOG_WORDS of
+0 ends at once. CTRL.clock_force holds every regional clock gate open and has
+no other effect at the ports.
 
 LOG_BASE and LOG_WORDS can be written at any time. A write while STATUS.busy
 is 1 reads back at once and takes effect at the next CTRL.start, and the
@@ -445,8 +458,7 @@ against the log, so "every run" names the model's own checks.
    * - APB write to LOG_BASE or LOG_WORDS while a replay runs
      - Reads back at once and takes effect at the next CTRL.start. The
        replay in progress keeps its own values.
-     - ready (LOG_BASE), busy_write (LOG_WORDS, fails on the RTL, see
-       below)
+     - ready (LOG_BASE), busy_write (LOG_WORDS)
    * - APB write to CTRL while a replay runs
      - pause stops further log requests once the write has completed, and
        a request already raised keeps ARVALID high until its handshake.
@@ -459,7 +471,7 @@ against the log, so "every run" names the model's own checks.
      - The bit stays set.
      - rpe_apb_bridge_tb.sv
    * - APB access while the core is in reset
-     - PSLVERR after eight pclk cycles, read data 0, no effect. Served
+     - PSLVERR after nine pclk cycles, read data 0, no effect. Served
        normally if the reset ends in that time.
      - core_reset, rpe_apb_bridge_tb.sv
    * - APB access set up in the first pclk cycle after core_rst_n rises
@@ -474,12 +486,6 @@ against the log, so "every run" names the model's own checks.
      - pclk_reset (four releases, each after a cut access),
        rpe_apb_bridge_tb.sv
 
-The RTL misses one of these rules. A replay in which LOG_WORDS is written
-while STATUS.busy is 1 never ends, whether the new value is larger or smaller
-than the one it started with (run busy_write, which is kept outside the
-sign-off runs as a listed miss). Until the RTL is changed, software must not
-write LOG_WORDS while STATUS.busy is 1, and a core reset ends such a replay.
-
 Resets
 ------
 
@@ -487,12 +493,12 @@ core_rst_n resets the whole engine and the register file. It is asserted
 asynchronously and released on core_clk. While it is low, every valid and
 ready output of the log and target ports is low, from the first instant of
 reset, so no port accepts or offers a transfer. AXI4 has no abort, so
-core_rst_n must also reset the AXI peers on the log port and the target
-ports. After the release the engine is idle, every register of the map reads
-0 and every valid, ready and last output is 0. Data and attribute outputs are
-defined only while their valid is high. The first cycle after the release is
-an ordinary idle cycle. APB accesses during a core reset complete with
-PSLVERR.
+core_rst_n must also reset the AXI peers on the log port and the target ports.
+After the release the engine is idle, every register of the map except CONFIG
+reads 0 and every valid, ready and last output is 0. Data and attribute
+outputs are defined only while their valid is high. The first cycle after the
+release is an ordinary idle cycle. APB accesses during a core reset complete
+with PSLVERR.
 
 pclk_rst_n resets only the APB bridge. The engine keeps replaying, and
 registers keep their values. An APB access cut by the reset has no effect

@@ -84,8 +84,9 @@ prefetch buffer issues once all of these hold:
 * it is eligible,
 * the port's tick count has reached the record's delta,
 * its dependency, if it has one, is met,
-* the port is below its limit of 16 outstanding transactions,
-* for a write, fewer than four issued writes still have W beats to send,
+* the outstanding table holds fewer than 16 transactions,
+* for a write, fewer than four issued writes still have beats to be read from
+  the write-data queue,
 * the address register is empty or completes its handshake in this cycle.
 
 Each port keeps its tick count in a saturating 16-bit counter on clk_free. The
@@ -256,6 +257,15 @@ reset is asserted, while CTRL.clock_force is set, and during the start
 sequence. The scoreboard region also runs while the merge holds entries, so
 ``div_pop`` from ``rpe_regs`` needs no wake line.
 
+The ports raise no wake line for the merge. Instead the merge's src_ready is
+low unless the scoreboard gate's enable register (sb_running from
+rpe_clock_control) is high, so a handshake completes only at an edge that
+reaches the merge. An entry that a lane or fetch offers while clk_sb is
+stopped waits, and the merge's busy, which includes every offered entry, opens
+the gate two edges later. This covers a response to an idle engine and a
+mismatch on the last response of a replay, when nothing else keeps the
+scoreboard region running.
+
 Start sequence. A write of CTRL.start while idle makes ``rpe_regs`` force all
 enables for five cycles and raise ``replay_start`` for one clk_free cycle in
 the third. Every unit sees that pulse at the same edge, with its clock
@@ -425,7 +435,9 @@ buffer is dropped, and the read pointer goes back to the first entry not yet
 taken. The entries stay in the macro until their transaction retires, so
 nothing is lost. The lane uses the same scheme for beats whose divergence
 entries cannot be offered yet. A FIFO of four write records limits the issued
-writes that still have W beats to send.
+writes whose beats are still to be read from the queues. With the W beat
+buffer and the W register, up to seven issued writes (eight on port 2) can
+have W beats not yet sent.
 
 Each ready input drives only the load enables of its channel's output
 registers and one flag register, because placed timing showed every failing
@@ -490,7 +502,7 @@ Signal              Dir   Width Function
 =================== ===== ===== ==============================================
 src_valid           in    5     Sources 0 to 3 are the ports, 4 is fetch
 src_entry           in    320   64 bits a source
-src_ready           out   5     Combinational
+src_ready           out   5     Combinational, low while sb_running is low
 div_pop             in    1     From rpe_regs (clk_free): a DIV_HIGH read
                                 after a DIV_LOW that found an entry
 div_head            out   64    The oldest entry, valid with div_head_valid
@@ -527,9 +539,9 @@ err_valid           out   1     Fetch divergence entry (causes 5, 6, 7)
 err_entry           out   64
 err_ready           in    1     From the merge
 fetch_count         out   32    FETCH_COUNT
-fetch_done          out   1     Level: all LOG_WORDS entries taken and
-                                written, two cycles after the last
-                                rec_commit
+fetch_done          out   1     Level: as many entries taken and written
+                                as LOG_WORDS held at replay_start, two
+                                cycles after the last rec_commit
 log_error           out   1     Level: a bad dependency or bad entry was seen
                                 in this replay
 fetch_error         out   1     Level: an error RRESP was seen in this replay
@@ -555,13 +567,17 @@ either reset.
 
 While ``u_core_reset_in_pclk`` reports the core in reset, the pclk side drops
 its request, and an access in its access phase waits. If the report ends
-within eight pclk cycles the access is then served. Otherwise it ends with
+within nine pclk cycles the access is then served. Otherwise it ends with
 PSLVERR, read data 0 and no effect. After a core reset the core side takes no
 request until ``u_pclk_side_sync`` (an ``rpe_sync`` with RESET_VALUE 1) has
 shown that the pclk side reported this reset and then its release. Without
 that wait a short core reset could end before the pclk side noticed it, the
 core could carry out a request, and the pclk side could still end the access
 with PSLVERR, which would report an error for a write that took effect.
+
+rpe_regs writes reg_rdata and reg_error only with reg_valid and does not reset
+them, so the read data and error stay as served until the pclk side has taken
+them, even through a core reset.
 
 rpe_regs holds the register file on clk_free, the sticky STATUS bits, the
 start sequence and STATUS.busy. A sticky bit is set when its unit's level
@@ -1277,12 +1293,12 @@ the engine can raise them from the fifth edge after the rise.
 The pclk side learns of a core reset through ``u_core_reset_in_pclk``, whose
 ``rst_sync_n`` output the bridge reads. It shows the core in reset from the
 third pclk edge after core_rst_n falls until the fourth or fifth after it
-rises, even for a pulse shorter than a pclk cycle. While it does, the pclk side
-drops its request, and an access in its access phase waits for up to eight
+rises, even for a pulse shorter than a pclk cycle. While it does, the pclk
+side drops its request, and an access in its access phase waits for up to nine
 pclk cycles. An access in the first pclk cycle after core_rst_n rises
 therefore waits until the bridge sees the release at the fifth or sixth pclk
 edge after the rise, and is then served. An access that still finds the core
-in reset after eight cycles ends with PSLVERR, read data 0 and no effect.
+in reset after nine cycles ends with PSLVERR, read data 0 and no effect.
 
 The core side leaves reset about 5 ns after the rise, long before the pclk
 side. It then waits, through ``u_pclk_side_sync``, until the pclk side has
@@ -1295,25 +1311,34 @@ its synchronizer.
 APB reset alone
 ~~~~~~~~~~~~~~~
 
-pclk_rst_n resets the pclk side of the bridge and nothing in the core, which
+pclk_rst_n resets the APB outputs of the bridge and nothing in the core, which
 goes on replaying. PREADY, PSLVERR and irq are forced low at once, and the
 flops of the bridge take the reset from the third pclk edge after the fall.
 Until then the bridge works on, and an access that it samples in the first two
-edges can still raise its request. Such a request reaches the core and takes
-effect once, but the access is not completed on APB. An APB master that is
-reset by the same signal and drops PSEL at once causes no effect. The held
-address and data registers of the bridge take no reset, which lets a request
-that the core sees during the reset be carried out with the address and data
-of its access.
+edges can still raise its request. No request is raised after that until the
+release.
 
-When the reset clears the request level, the core side completes its half of
-the four-phase handshake and lowers its acknowledge. After the release the pclk
-side starts a request only once it sees the acknowledge low, and a handshake
-left half done by the reset cannot be taken for a new one. The last edge that
-the bridge spends in reset is the fourth or fifth pclk edge after the rise. An
-access that begins before then waits with PREADY low and is then served,
-because the bridge takes an access from PSEL and PENABLE both high even when it
-has missed the setup phase.
+The handshake flops of the pclk side (the request level, a waiting flag and
+the served result) take only the core reset, so a request that was raised
+completes its four-phase handshake while the bridge is in reset, and the core
+carries it out once. The waiting flag is set when the request is raised and
+cleared at the first edge that sees PSEL or PENABLE low. If the access is
+still waiting when the acknowledge returns, the result is kept, and after the
+release the access completes with it and raises no second request. If the
+access has ended, the result is dropped. For example, a DIV_HIGH read held
+through a pclk reset returns the high half of the entry that it removed, and a
+held write of 1 to a STATUS bit clears it once. An APB master that is reset by
+the same signal and drops PSEL at once has no effect unless its request was
+already raised, in which case it takes effect once. The held address and data
+registers of the bridge take no reset, so a request that the core sees during
+the reset is carried out with the address and data of its access.
+
+After the release the pclk side starts a request only once it sees the
+acknowledge low, so a handshake left open by the reset cannot be taken for a
+new one. The last edge that the bridge spends in reset is the fourth or fifth
+pclk edge after the rise. An access that begins before then waits with PREADY
+low and is then served, because the bridge takes an access from PSEL and
+PENABLE both high even when it has missed the setup phase.
 
 Log errors
 ----------
