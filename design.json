@@ -43,7 +43,8 @@
       "+test=div_overflow +seed=8",
       "+test=random +seed=9",
       "+test=random +seed=10",
-      "+test=peak +seed=11"
+      "+test=peak +seed=11",
+      "+test=busy_write +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
