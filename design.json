@@ -43,7 +43,11 @@
       "+test=div_overflow +seed=8",
       "+test=random +seed=9",
       "+test=random +seed=10",
-      "+test=peak +seed=11"
+      "+test=peak +seed=11",
+      "+test=idle_response +seed=13",
+      "+test=last_response +seed=14",
+      "+test=pclk_hold +seed=15",
+      "+test=core_reset_read +seed=16"
     ]
   },
   "spec": "doc/specification.rst",

@@ -159,6 +159,9 @@ module rpe_model
     // Edges allowed between the last condition of a record being met and its AxVALID, 0 for no limit
     int late_limit = 0;
 
+    // Set by runs whose targets send responses while no replay runs
+    bit idle_responses = 0;
+
     // Replay control
 
     task automatic core_reset();
@@ -600,6 +603,13 @@ module rpe_model
         return -1;
     endfunction
 
+    // A response beat with the engine idle has no transaction to meet
+    function automatic void idle_response(int port, logic [3:0] id);
+        expect_divergence(divergence_entry(16'h0, port, CAUSE_UNEXPECTED_ID, 0, {12'b0, id}, 8'h00, 8'h00),
+                          UNEXPECTED_ID_FIELDS);
+        port_mismatch = 1;
+    endfunction
+
     function automatic void write_response(int port, logic [3:0] id, logic [1:0] resp, int snapshot [PORTS]);
         int slot;
         int n;
@@ -824,12 +834,14 @@ module rpe_model
 
             for (int p = 0; p < PORTS; p++) begin
                 if (bvalid[p] && bready[p]) begin
-                    if (!active) report_error($sformatf("model: port %0d B handshake with no replay running", p));
-                    else write_response(p, bid[p], bresp[p], snapshot);
+                    if (active) write_response(p, bid[p], bresp[p], snapshot);
+                    else if (idle_responses) idle_response(p, bid[p]);
+                    else report_error($sformatf("model: port %0d B handshake with no replay running", p));
                 end
                 if (rvalid[p] && rready[p]) begin
-                    if (!active) report_error($sformatf("model: port %0d R handshake with no replay running", p));
-                    else read_beat(p, rid[p], rdata[p], rresp[p], rlast[p], snapshot);
+                    if (active) read_beat(p, rid[p], rdata[p], rresp[p], rlast[p], snapshot);
+                    else if (idle_responses) idle_response(p, rid[p]);
+                    else report_error($sformatf("model: port %0d R handshake with no replay running", p));
                 end
             end
 

@@ -81,7 +81,14 @@ package rpe_tb_pkg;
         int unexpected_pm;
         int interleave_pct;
         int stray_read_pm;
+        logic [31:0] final_address;
+        int final_hold;
     } target_config_t;
+
+    // The last beat of the transaction at final_address is held, then sent with one fault
+    localparam int FINAL_NONE = 0;
+    localparam int FINAL_HOLD = 1;
+    localparam int FINAL_RELEASE = 2;
 
     localparam int REORDER_IN_ORDER = 0;
     localparam int REORDER_RANDOM = 1;
@@ -144,6 +151,9 @@ package rpe_tb_pkg;
                                                      logic [7:0] exp_byte);
         return {exp_byte, got_byte, detail, 3'b000, 8'(beat), cause, 2'(port), seq};
     endfunction
+
+    // Fields of a cause 4 entry that the interface defines: seq, port, cause, beat, reserved and the ID
+    localparam logic [63:0] UNEXPECTED_ID_FIELDS = 64'h0000_000F_FFFF_FFFF;
 
     function automatic string divergence_text(logic [63:0] entry);
         return $sformatf("{seq %0d port %0d cause %0d beat %0d detail %04h got %02h exp %02h}",

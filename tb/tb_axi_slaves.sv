@@ -170,6 +170,8 @@ module tb_target
     transaction_t reads [$];
     logic [143:0] early_beats [$];
     logic [127:0] memory [logic [31:0]];
+    logic [5:0] injected_writes [$];
+    logic [134:0] injected_reads [$];
     int serial = 0;
     int current_read;
     bit holding;
@@ -233,6 +235,26 @@ module tb_target
         end
     endfunction
 
+    // Responses with no transaction behind them, sent as soon as the channel is free
+    function automatic void inject_write(logic [3:0] id, logic [1:0] resp);
+        injected_writes.push_back({id, resp});
+    endfunction
+
+    function automatic void inject_read(logic [3:0] id, logic [127:0] data, logic [1:0] resp, logic last);
+        injected_reads.push_back({id, data, resp, last});
+    endfunction
+
+    function automatic int injected_left();
+        return injected_writes.size() + injected_reads.size() + int'(unexpected_pending) + int'(stray_pending);
+    endfunction
+
+    // Last beat of the transaction that cfg.final_address names
+    function automatic bit final_beat(bit write, int index, int hold);
+        if (cfg.final_hold != hold) return 0;
+        if (write) return writes[index].address == cfg.final_address;
+        return reads[index].address == cfg.final_address && reads[index].beats == int'(reads[index].len);
+    endfunction
+
     function automatic int first_open_write();
         foreach (writes[i])
             if (!writes[i].data_done) return i;
@@ -251,6 +273,7 @@ module tb_target
             foreach (writes[i]) begin
                 if (seen[writes[i].id]) continue;
                 seen[writes[i].id] = 1;
+                if (final_beat(1, i, FINAL_HOLD)) continue;
                 ready = writes[i].data_done && writes[i].ready_edge <= edge_count;
                 if (ready || cfg.reorder == REORDER_NEWEST) candidates.push_back(i);
             end
@@ -258,6 +281,7 @@ module tb_target
             foreach (reads[i]) begin
                 if (seen[reads[i].id]) continue;
                 seen[reads[i].id] = 1;
+                if (final_beat(0, i, FINAL_HOLD)) continue;
                 if (reads[i].ready_edge <= edge_count || cfg.reorder == REORDER_NEWEST) candidates.push_back(i);
             end
         end
@@ -378,6 +402,12 @@ module tb_target
                 holding = 0;
             end
 
+            if (!bvalid_q && injected_writes.size() > 0) begin
+                {bid_q, bresp_q} = injected_writes.pop_front();
+                bvalid_q = 1;
+                unexpected_pending = 1;
+            end
+
             // Next write response
             if (!bvalid_q && !holding) begin
                 if (pending > 0 && !unexpected_pending && per_mille(cfg.unexpected_pm)) begin
@@ -399,11 +429,17 @@ module tb_target
                         bid_q = writes[index].id;
                         b_serial = writes[index].serial;
                         bresp_q = target_response(writes[index].address);
-                        if (per_mille(cfg.bresp_error_pm)) begin
+                        if (per_mille(cfg.bresp_error_pm) || final_beat(1, index, FINAL_RELEASE)) begin
                             bresp_q ^= 2'(1 + random32() % 3);
                         end
                     end
                 end
+            end
+
+            if (!rvalid_q && injected_reads.size() > 0) begin
+                {rid_q, rdata_q, rresp_q, rlast_q} = injected_reads.pop_front();
+                rvalid_q = 1;
+                stray_pending = 1;
             end
 
             // Stray read beat with an ID that no read in flight uses. AR waits until it is taken.
@@ -426,6 +462,7 @@ module tb_target
             if (!rvalid_q && !holding && chance(cfg.rvalid_pct)) begin
                 index = (current_read >= 0) ? find_read(current_read) : -1;
                 if (index < 0 || chance(cfg.interleave_pct) && cfg.interleave_pct > 0) index = pick(0);
+                if (index >= 0 && final_beat(0, index, FINAL_HOLD)) index = pick(0);
                 if (index >= 0) begin
                     current_read = reads[index].serial;
                     r_serial = reads[index].serial;
@@ -434,7 +471,7 @@ module tb_target
                     word = read_word(address);
                     rresp_q = target_response(reads[index].address);
                     rlast_q = (reads[index].beats == int'(reads[index].len));
-                    if (per_mille(cfg.data_error_pm)) begin
+                    if (per_mille(cfg.data_error_pm) || final_beat(0, index, FINAL_RELEASE)) begin
                         lane = int'(random32() % 16);
                         flip = 8'(1 + random32() % 255);
                         word[8 * lane +: 8] ^= flip;

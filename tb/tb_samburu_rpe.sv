@@ -85,6 +85,7 @@ module tb_samburu_rpe;
     int log_latency_min = 16;
     int log_latency_max = 24;
     logic [31:0] log_base = 32'h1000_0000;
+    int log_words_seen = 0;
 
     string test_name = "workload";
     int unsigned seed = 1;
@@ -231,6 +232,7 @@ module tb_samburu_rpe;
     logic [11:0] apb_request_address;
     logic [31:0] apb_request_data;
     bit apb_request_now;
+    bit apb_request_hold;
     logic [31:0] apb_result_data;
     logic apb_result_error;
     bit apb_result_completed;
@@ -252,9 +254,10 @@ module tb_samburu_rpe;
         #1;
         apb_penable = 1;
         apb_result_completed = 0;
-        for (int cycle = 0; cycle < 4000 && pclk_rst_n; cycle++) begin
+        // A held access keeps PSEL and PENABLE through a pclk reset, as a master that is not reset would
+        for (int cycle = 0; cycle < 4000 && (pclk_rst_n || apb_request_hold); cycle++) begin
             @(negedge pclk);
-            if (!pclk_rst_n) break;
+            if (!pclk_rst_n && !apb_request_hold) break;
             if (apb_pready) begin
                 apb_result_completed = 1;
                 break;
@@ -275,8 +278,9 @@ module tb_samburu_rpe;
 
     task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data_in,
                                 output logic [31:0] data_out, output logic error, output bit completed,
-                                input bit start_now = 0);
+                                input bit start_now = 0, input bit hold = 0);
         apb_request_write = write;
+        apb_request_hold = hold;
         apb_request_address = address;
         apb_request_data = data_in;
         apb_request_now = start_now;
@@ -1845,6 +1849,343 @@ module tb_samburu_rpe;
         run_replay(200000, 1);
     endtask
 
+    // Response beats with no transaction behind them, sent by a target on its own
+    task automatic inject_response(int port, bit write, logic [3:0] id, logic [127:0] data, logic [1:0] resp,
+                                   logic last);
+        case (port)
+            0: if (write) u_target0.inject_write(id, resp); else u_target0.inject_read(id, data, resp, last);
+            1: if (write) u_target1.inject_write(id, resp); else u_target1.inject_read(id, data, resp, last);
+            2: if (write) u_target2.inject_write(id, resp); else u_target2.inject_read(id, data, resp, last);
+            default: if (write) u_target3.inject_write(id, resp); else u_target3.inject_read(id, data, resp, last);
+        endcase
+    endtask
+
+    function automatic int injected_left();
+        return u_target0.injected_left() + u_target1.injected_left() + u_target2.injected_left() +
+               u_target3.injected_left();
+    endfunction
+
+    task automatic inject_random_response(int port, bit write);
+        inject_response(port, write, 4'(random32()), {random32(), random32(), random32(), random32()},
+                        2'(random32()), 1'(random32()));
+    endtask
+
+    // Three B and three R beats on every port, each alone with the engine idle and the log empty
+    task automatic idle_beats(string when);
+        int order [$];
+        int held;
+        int lost;
+        string beat;
+        longint deadline;
+        logic [31:0] value;
+        logic [63:0] entry;
+
+        for (int i = 0; i < 6 * PORTS; i++) order.insert(between(0, i), i);
+        foreach (order[i]) begin
+            beat = $sformatf("%s beat %0d on port %0d %s", order[i] / PORTS % 2 == 1 ? "B" : "R", i,
+                             order[i] % PORTS, when);
+            inject_random_response(order[i] % PORTS, order[i] / PORTS % 2 == 1);
+            deadline = model.edge_count + 500;
+            while (injected_left() > 0 && model.edge_count < deadline) @(posedge core_clk);
+            if (injected_left() > 0) report_error($sformatf("%s was never taken", beat));
+            core_cycles(between(20, 60));
+
+            reg_read(REG_DIV_STATUS, value);
+            held = int'(value[8:0]);
+            lost = int'(value[31:16]);
+            if (held != 1 || lost != 0)
+                report_error($sformatf("DIV_STATUS %08h after %s, expected one entry held", value, beat));
+            reg_read(REG_STATUS, value);
+            if (value !== 32'h20)
+                report_error($sformatf("STATUS %08h after %s, expected mismatch alone", value, beat));
+            for (int j = 0; j < held; j++) begin
+                read_divergence(entry);
+                void'(model.divergence_read(entry));
+            end
+            if (model.divergence_unmatched() != 0) begin
+                report_error($sformatf("%s left no entry", beat));
+                model.report_unmatched(1);
+            end
+            model.forget_unmatched();
+            reg_write(REG_STATUS, 32'h20);
+        end
+        expect_reg(REG_STATUS, 32'h0, "STATUS after clearing");
+    endtask
+
+    // B and R beats with arbitrary IDs while no replay runs, after reset and after a replay
+    task automatic test_idle_response();
+        targets_keep_up();
+        knobs_default();
+        model.idle_responses = 1;
+        idle_beats("after reset");
+        gen_begin();
+        gen_random(40);
+        gen_end();
+        run_replay(100000);
+        idle_beats("after a replay");
+        model.idle_responses = 0;
+    endtask
+
+    // The only fault of a replay is on the last beat of its last response, held 100 cycles past the rest
+    task automatic test_last_response();
+        gen_record_t record;
+        int count;
+        int port;
+        int final_record;
+        longint deadline;
+        longint others_done;
+        logic [31:0] value;
+        string fault;
+
+        targets_keep_up();
+        knobs_default();
+        for (int trial = 0; trial < 12; trial++) begin
+            count = between(2, 8);
+            gen_begin();
+            for (int i = 0; i < count - 1; i++) void'(emit(gen_plain(between(0, PORTS - 1), chance(50), between(0, 3))));
+            port = between(0, PORTS - 1);
+            record = gen_plain(port, trial % 2 == 0, between(0, 3));
+            final_record = emit(record);
+            gen_end();
+            if (record.write) fault = $sformatf("a faulty last B of %0d records", count);
+            else fault = $sformatf("a faulty last R beat of %0d records", count);
+            target_config[port].final_address = record.address;
+            target_config[port].final_hold = FINAL_HOLD;
+            start_replay();
+
+            deadline = model.edge_count + 20000;
+            while (model.records_completed() < count - 1 && model.edge_count < deadline) @(posedge core_clk);
+            core_cycles(100);
+            target_config[port].final_hold = FINAL_RELEASE;
+            wait_replay(20000, 0);
+            target_config[port].final_hold = FINAL_NONE;
+
+            others_done = 0;
+            for (int n = 0; n < count - 1; n++)
+                if (model.record_edge(n, 3) > others_done) others_done = model.record_edge(n, 3);
+            if (model.record_edge(final_record, 3) - others_done < 100)
+                report_error($sformatf("last-response case not reached: the last response came %0d cycles after the others",
+                                       model.record_edge(final_record, 3) - others_done));
+            if (model.divergence_replay_count() != 1 ||
+                model.cause_count[record.write ? CAUSE_WRITE_RESP : CAUSE_READ_DATA] != 1)
+                report_error($sformatf("last-response case not reached: %0d mismatches predicted",
+                                       model.divergence_replay_count()));
+            expect_reg(REG_DIV_STATUS, 32'h1, {"DIV_STATUS after ", fault});
+            reg_read(REG_STATUS, value);
+            if (value !== 32'h22)
+                report_error($sformatf("STATUS %08h after %s, expected done and mismatch", value, fault));
+            check_replay_end();
+        end
+    endtask
+
+    // pclk_rst_n falls fall_ns after the setup edge of the next access and rises low_edges pclk edges later.
+    // With mark set, a B beat that no write expects is sent 1 ns after the rise.
+    task automatic pclk_reset_in_access(real fall_ns, int low_edges, bit mark);
+        @(posedge apb_psel);
+        @(posedge pclk);
+        #(fall_ns);
+        pclk_rst_n = 0;
+        pclk_cycles(low_edges);
+        #(1.5 + 0.5 * between(0, 6));
+        pclk_rst_n = 1;
+        if (mark) begin
+            #1;
+            inject_random_response(between(0, PORTS - 1), 1);
+        end
+    endtask
+
+    // APB accesses held by a master that is not reset, through a pclk reset that falls in their first two cycles
+    task automatic test_pclk_hold();
+        localparam int HIGH_TRIALS = 30;
+        localparam int STATUS_TRIALS = 12;
+        localparam int START_TRIALS = 8;
+        logic [31:0] value;
+        logic [31:0] low;
+        logic [31:0] high;
+        logic [31:0] next_low;
+        logic [31:0] expected_high;
+        logic error;
+        bit completed;
+        int found;
+        int waited;
+        int stayed;
+        int returned;
+        real fall_ns;
+        gen_record_t record;
+
+        // DIV_HIGH reads while a slow replay logs read data mismatches
+        targets_keep_up();
+        for (int p = 0; p < PORTS; p++) target_config[p].data_error_pm = 250;
+        knobs_default();
+        gen_begin();
+        for (int i = 0; i < 480; i++) begin
+            record = gen_plain(i % PORTS, 0, 0);
+            record.delta = 100;
+            void'(emit(record));
+        end
+        gen_end();
+        start_replay();
+        stayed = 0;
+        returned = 0;
+        for (int trial = 0; trial < HIGH_TRIALS; trial++) begin
+            fall_ns = 0.25 + 19.5 * real'(trial) / real'(HIGH_TRIALS - 1);
+            waited = 0;
+            do begin
+                reg_read(REG_DIV_STATUS, value);
+                waited++;
+            end while (value[8:0] < 2 && waited < 400);
+            if (value[8:0] < 2) report_error("too few mismatches logged for the held DIV_HIGH reads");
+            reg_read(REG_DIV_LOW, low);
+            found = -1;
+            foreach (model.divergence[i])
+                if (found < 0 && !model.divergence[i].matched && model.divergence[i].value[31:0] == low) found = i;
+            if (found < 0) begin
+                report_error($sformatf("DIV_LOW %08h matches no predicted entry", low));
+                continue;
+            end
+            expected_high = model.divergence[found].value[63:32];
+
+            fork
+                apb_transfer(0, REG_DIV_HIGH, '0, value, error, completed, 0, 1);
+                pclk_reset_in_access(fall_ns, between(5, 10), 0);
+            join
+            if (!completed || error)
+                report_error($sformatf("held DIV_HIGH read, pclk reset %.2f ns after setup: completed %b PSLVERR %b",
+                                       fall_ns, completed, error));
+            reg_read(REG_DIV_LOW, next_low);
+            if (next_low == low) begin
+                stayed++;
+                if (value !== 32'h0)
+                    report_error($sformatf("held DIV_HIGH read, pclk reset %.2f ns after setup, returned %08h and left entry %08h_%08h in the log",
+                                           fall_ns, value, expected_high, low));
+                reg_read(REG_DIV_HIGH, high);
+                void'(model.divergence_read({high, low}));
+            end else if (value !== expected_high) begin
+                report_error($sformatf("held DIV_HIGH read, pclk reset %.2f ns after setup, returned %08h and removed entry %08h_%08h",
+                                       fall_ns, value, expected_high, low));
+                model.divergence[found].matched = 1;
+            end else begin
+                returned++;
+                void'(model.divergence_read({value, low}));
+            end
+        end
+        $display("held DIV_HIGH reads: %0d returned their entry, %0d left it in the log", returned, stayed);
+        wait_replay(100000, 1);
+        check_replay_end();
+
+        // Writes of 1 to STATUS.mismatch during a replay of reads, so that every B beat is unexpected. In odd
+        // trials a B beat sets mismatch again after the reset, where a second write would clear it.
+        targets_keep_up();
+        gen_begin();
+        for (int i = 0; i < 320; i++) begin
+            record = gen_plain(i % PORTS, 0, 0);
+            record.delta = 100;
+            void'(emit(record));
+        end
+        gen_end();
+        start_replay();
+        for (int trial = 0; trial < STATUS_TRIALS; trial++) begin
+            fall_ns = 0.25 + 19.5 * real'(trial) / real'(STATUS_TRIALS - 1);
+            inject_random_response(trial % PORTS, 1);
+            waited = 0;
+            do begin
+                reg_read(REG_STATUS, value);
+                waited++;
+            end while (!value[STATUS_MISMATCH] && waited < 50);
+            if (!value[STATUS_BUSY] || !value[STATUS_MISMATCH])
+                report_error($sformatf("held STATUS write case not reached: STATUS %08h", value));
+
+            fork
+                apb_transfer(1, REG_STATUS, 32'h20, value, error, completed, 0, 1);
+                pclk_reset_in_access(fall_ns, between(5, 10), trial % 2 == 1);
+            join
+            if (!completed || error)
+                report_error($sformatf("held STATUS write, pclk reset %.2f ns after setup: completed %b PSLVERR %b",
+                                       fall_ns, completed, error));
+            core_cycles(40);
+            reg_read(REG_STATUS, value);
+            if (trial % 2 == 1 && !value[STATUS_MISMATCH])
+                report_error($sformatf("held write of 1 to STATUS.mismatch, pclk reset %.2f ns after setup, also cleared the mismatch set after the reset",
+                                       fall_ns));
+            if (trial % 2 == 0 && value[STATUS_MISMATCH])
+                report_error($sformatf("held write of 1 to STATUS.mismatch, pclk reset %.2f ns after setup, did not clear it",
+                                       fall_ns));
+        end
+        wait_replay(100000, 1);
+        check_replay_end();
+
+        // CTRL.start with the engine idle, on a log short enough to end before the reset does
+        log_latency_min = 1;
+        log_latency_max = 2;
+        for (int trial = 0; trial < START_TRIALS; trial++) begin
+            fall_ns = 0.25 + 19.5 * real'(trial) / real'(START_TRIALS - 1);
+            gen_begin();
+            void'(emit(gen_plain(trial % PORTS, trial % 2 == 1, 0)));
+            emit_null();
+            emit_null();
+            reg_write(REG_LOG_BASE, log_base);
+            reg_write(REG_LOG_WORDS, 32'(gen_words));
+            model.start_replay(log_base, gen_words, window_depth);
+            log_words_seen = 0;
+            fork
+                apb_transfer(1, REG_CTRL, 32'h1, value, error, completed, 0, 1);
+                pclk_reset_in_access(fall_ns, between(5, 10), 0);
+            join
+            if (!completed || error)
+                report_error($sformatf("held CTRL.start, pclk reset %.2f ns after setup: completed %b PSLVERR %b",
+                                       fall_ns, completed, error));
+            wait_replay(20000, 0);
+            core_cycles(200);
+            if (log_words_seen != gen_words)
+                report_error($sformatf("held CTRL.start, pclk reset %.2f ns after setup, fetched %0d log entries of a %0d-entry log",
+                                       fall_ns, log_words_seen, gen_words));
+            check_replay_end();
+        end
+        log_latency_min = 16;
+        log_latency_max = 24;
+    endtask
+
+    // A LOG_BASE read with core_rst_n falling at each point of it, pclk_rst_n high
+    task automatic test_core_reset_read();
+        localparam logic [31:0] BASE_VALUE = 32'hAB69_C8C0;
+        logic [31:0] value;
+        logic error;
+        bit completed;
+        real fall_ns;
+        int served;
+        int refused;
+
+        served = 0;
+        refused = 0;
+        for (int step = 0; step <= 48; step++) begin
+            fall_ns = 0.2 + 1.25 * real'(step);
+            reg_write(REG_LOG_BASE, BASE_VALUE);
+            fork
+                apb_transfer(0, REG_LOG_BASE, '0, value, error, completed);
+                begin
+                    @(posedge apb_psel);
+                    @(posedge pclk);
+                    #(fall_ns);
+                    core_rst_n = 0;
+                    model.core_reset();
+                end
+            join
+            pclk_cycles(between(21, 24));
+            #1.3;
+            core_rst_n = 1;
+            core_cycles(8);
+            pclk_cycles(8);
+
+            if (completed && !error && value === BASE_VALUE) served++;
+            else if (completed && error && value === 32'h0) refused++;
+            else
+                report_error($sformatf("LOG_BASE read, core reset %.2f ns after setup: completed %b PSLVERR %b PRDATA %08h, expected %08h or PSLVERR with 0",
+                                       fall_ns, completed, error, value, BASE_VALUE));
+        end
+        $display("LOG_BASE reads cut by a core reset: %0d served, %0d PSLVERR", served, refused);
+        expect_reg(REG_LOG_BASE, 32'h0, "LOG_BASE after core reset");
+    endtask
+
     // Run
 
     // Every test runs in a process of its own, to keep each compiled coroutine small
@@ -1859,6 +2200,10 @@ module tb_samburu_rpe;
     event run_random;
     event run_peak;
     event run_busy_write;
+    event run_idle_response;
+    event run_last_response;
+    event run_pclk_hold;
+    event run_core_reset_read;
     event test_finished;
 
     initial begin @(run_workload); test_workload(); ->test_finished; end
@@ -1872,6 +2217,14 @@ module tb_samburu_rpe;
     initial begin @(run_random); test_random(); ->test_finished; end
     initial begin @(run_peak); test_peak(); ->test_finished; end
     initial begin @(run_busy_write); test_busy_write(); ->test_finished; end
+    initial begin @(run_idle_response); test_idle_response(); ->test_finished; end
+    initial begin @(run_last_response); test_last_response(); ->test_finished; end
+    initial begin @(run_pclk_hold); test_pclk_hold(); ->test_finished; end
+    initial begin @(run_core_reset_read); test_core_reset_read(); ->test_finished; end
+
+    // Log entries requested
+    always @(posedge core_clk)
+        if (core_rst_n && log_arvalid && log_arready) log_words_seen += int'(log_arlen) + 1;
 
     // Stops a stuck run
     always @(posedge core_clk) begin
@@ -1925,6 +2278,10 @@ module tb_samburu_rpe;
             "random": ->run_random;
             "peak": ->run_peak;
             "busy_write": ->run_busy_write;
+            "idle_response": ->run_idle_response;
+            "last_response": ->run_last_response;
+            "pclk_hold": ->run_pclk_hold;
+            "core_reset_read": ->run_core_reset_read;
             default: begin
                 report_error($sformatf("unknown test %s", test_name));
                 ->test_finished;
