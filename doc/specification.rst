@@ -1470,6 +1470,30 @@ print.
        the targets send read beats with unknown IDs.
      - 1.000 W beats a cycle on two-beat writes, 0.989 to 1.017 among
        stray beats
+   * - busy_write, seed 12
+     - LOG_WORDS written with half and then twice its value while a replay
+       of 200 records runs. The replay must end with the value it started
+       with.
+     - none
+   * - idle_response, seed 13
+     - Three B and three R beats with random IDs on every port, one at a
+       time, after reset and again after a replay. Each must give one
+       cause 4 entry and set STATUS.mismatch.
+     - none
+   * - last_response, seed 14
+     - Twelve replays of 2 to 8 records whose last B or last R beat is held
+       until 100 cycles after every other record, then sent with a wrong
+       BRESP or one wrong byte. Exactly one entry each.
+     - none
+   * - pclk_hold, seed 15
+     - DIV_HIGH reads, writes of 1 to STATUS.mismatch and CTRL.start writes
+       held by a master that is not reset through a pclk reset that falls
+       0 to 20 ns after the setup edge.
+     - each access took effect once
+   * - core_reset_read, seed 16
+     - A LOG_BASE read with a core reset falling 0 to 60 ns after the setup
+       edge, in 1.25 ns steps.
+     - every read ended with the value or with PSLVERR and 0
 
 Dependent reads reach 0.916 address handshakes a cycle rather than one. The
 bench requires 0.9, and the lost cycles have not been traced yet.
