@@ -44,11 +44,7 @@
       "+test=random +seed=9",
       "+test=random +seed=10",
       "+test=peak +seed=11",
-      "+test=busy_write +seed=12",
-      "+test=idle_response +seed=13",
-      "+test=last_response +seed=14",
-      "+test=pclk_hold +seed=15",
-      "+test=core_reset_read +seed=16"
+      "+test=busy_write +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1449,17 +1449,29 @@ print.
      - Three core resets asserted between edges in mid-burst (W beats, log
        R beats, R beats) with the AXI peers reset too. APB accesses during
        the reset, and one set up in the first pclk cycle after it. Then a
-       new replay.
-     - PSLVERR during the reset, the first access after it served
+       new replay. After a restart, a LOG_BASE read with a core reset
+       falling 0 to 60 ns after the setup edge, in 1.25 ns steps.
+     - PSLVERR during the reset, the first access after it served, every
+       cut read ended with the value or with PSLVERR and 0
    * - pclk_reset, seed 7
      - APB reset while replaying: a write and a DIV_HIGH read cut in their
        access phase, and resets just before the setup and access edges of a
        write. The first access after each release.
-     - each cut access took effect once or not at all
+       After a restart, DIV_HIGH reads, writes of 1 to STATUS.mismatch and
+       CTRL.start writes held by a master that is not reset, through a pclk
+       reset that falls 0 to 20 ns after the setup edge.
+     - each cut access took effect once or not at all, each held access
+       exactly once
    * - div_overflow, seed 8
      - 304 mismatches into the 256-entry log, pairs of DIV_LOW and DIV_HIGH
        read whether or not the log holds entries, a storm from two ports
        while software drains, and RRESP mismatches beside data mismatches.
+       After a restart, three B and three R beats with random IDs on every
+       port, one at a time, with the engine idle after reset and after a
+       replay, each giving one cause 4 entry. After another, twelve
+       replays of 2 to 8 records whose last B or R beat is held until 100
+       cycles after every other record and then sent with a wrong BRESP or
+       one wrong byte, each giving exactly one entry.
      - 48 mismatches lost in the first case, 215 in the storm
    * - random, seeds 9 and 10
      - Random peers, errors, log faults, ticks and dependencies, including
@@ -1475,25 +1487,6 @@ print.
        of 200 records runs. The replay must end with the value it started
        with.
      - none
-   * - idle_response, seed 13
-     - Three B and three R beats with random IDs on every port, one at a
-       time, after reset and again after a replay. Each must give one
-       cause 4 entry and set STATUS.mismatch.
-     - none
-   * - last_response, seed 14
-     - Twelve replays of 2 to 8 records whose last B or last R beat is held
-       until 100 cycles after every other record, then sent with a wrong
-       BRESP or one wrong byte. Exactly one entry each.
-     - none
-   * - pclk_hold, seed 15
-     - DIV_HIGH reads, writes of 1 to STATUS.mismatch and CTRL.start writes
-       held by a master that is not reset through a pclk reset that falls
-       0 to 20 ns after the setup edge.
-     - each access took effect once
-   * - core_reset_read, seed 16
-     - A LOG_BASE read with a core reset falling 0 to 60 ns after the setup
-       edge, in 1.25 ns steps.
-     - every read ended with the value or with PSLVERR and 0
 
 Dependent reads reach 0.916 address handshakes a cycle rather than one. The
 bench requires 0.9, and the lost cycles have not been traced yet.

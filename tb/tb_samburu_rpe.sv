@@ -1913,6 +1913,26 @@ module tb_samburu_rpe;
     endtask
 
     // B and R beats with arbitrary IDs while no replay runs, after reset and after a replay
+    // Both resets between two parts of a run
+    task automatic restart();
+        core_cycles(20);
+        #(period_ns * 0.3);
+        core_rst_n = 0;
+        pclk_rst_n = 0;
+        model.core_reset();
+        core_cycles(10);
+        #23.3;
+        pclk_rst_n = 1;
+        #7.9;
+        core_rst_n = 1;
+        irq_enable = '0;
+        core_cycles(8);
+        pclk_cycles(8);
+        $display("[%t] restarted", $realtime);
+        expect_reg(REG_STATUS, 32'h0, "STATUS after the restart");
+        expect_reg(REG_DIV_STATUS, 32'h0, "DIV_STATUS after the restart");
+    endtask
+
     task automatic test_idle_response();
         targets_keep_up();
         knobs_default();
@@ -2211,9 +2231,18 @@ module tb_samburu_rpe;
     initial begin @(run_ready); test_ready(); ->test_finished; end
     initial begin @(run_dependency); test_dependency(); ->test_finished; end
     initial begin @(run_wrap); test_wrap(); ->test_finished; end
-    initial begin @(run_core_reset); test_core_reset(); ->test_finished; end
-    initial begin @(run_pclk_reset); test_pclk_reset(); ->test_finished; end
-    initial begin @(run_div_overflow); test_div_overflow(); ->test_finished; end
+    // Runs that go on after a restart, because sign-off takes at most twelve runs
+    initial begin @(run_core_reset); test_core_reset(); restart(); test_core_reset_read(); ->test_finished; end
+    initial begin @(run_pclk_reset); test_pclk_reset(); restart(); test_pclk_hold(); ->test_finished; end
+    initial begin
+        @(run_div_overflow);
+        test_div_overflow();
+        restart();
+        test_idle_response();
+        restart();
+        test_last_response();
+        ->test_finished;
+    end
     initial begin @(run_random); test_random(); ->test_finished; end
     initial begin @(run_peak); test_peak(); ->test_finished; end
     initial begin @(run_busy_write); test_busy_write(); ->test_finished; end
