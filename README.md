@@ -19,7 +19,17 @@ empty north-east corner.
 
 ## Status
 
-**The sign-off command gives SIGNOFF PASS** for samburu_rpe from one clean
+**The RTL changed after r22, so the present RTL is not yet signed off.**
+Four faults were repaired in 680024e: divergence entries lost while the
+merge's clock was stopped, a replay that never ended after a LOG_WORDS write
+(busy_write), an APB access held through a pclk reset carried out twice, and
+APB read data cleared by a core reset. Each has its own part of the
+testbench, which failed on the RTL before and passes now, and busy_write is
+again one of the twelve sign-off runs. r26, one clean make of the repaired
+RTL through sign-off, is running; until its record lands, every figure
+below is r22's, of the RTL before the repairs.
+
+r22 gave **SIGNOFF PASS** for the RTL before the repairs from one clean
 `make signoff` of commit ac28ffa (r22, runs/r22_clean_make.rst): 29 checks
 passed, none open; setup +14.1 ps at SS, hold +2.2 ps at FF, port skew 58.3
 ps, IR 1.674%, drc, lvs and routing pass. Two of the project's own clock
@@ -64,7 +74,8 @@ Setup at global route on the new trees is -34.7 ps against r22's -16.2 ps
 (r23), so the release run may need more of the ECO stages than r22 did.
 
 CI runs the sign-off command's source checks at three cores from commit
-fa57925. .ci/run of 4ce23a2 (new trees, spare cells and timing model)
+fa57925. .ci/run of ab59439 (the repairs and their tests) passed in 925 s in
+a clean clone with an empty HOME. .ci/run of 4ce23a2 (new trees, spare cells and timing model)
 passed in 943 s in a clean clone with an empty HOME. .ci/run of 0fa32a3
 passed in 791 s with nothing beside it. CI of 82a3d8e passed in 857 s (14.3 minutes) in a clean clone with
 an empty HOME, with r20's sign-off and r21's sign-off reading running beside
@@ -181,3 +192,8 @@ Icarus Verilog, KLayout, jq and, for `make model`, rumur (Debian package).
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, review table, integration notes, release history |
 | `runs/` | table of runs and a record of each run that decided something |
+
+runs/r13_trial.patch and runs/r14_trial.patch are trial changes of
+flow/eco_hold.tcl made against 2af7901, and runs/r16_trial.patch against
+de66e68. The present flow carries what was kept of them, so they stay outside
+the build and CI and apply only at those commits.
