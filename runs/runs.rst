@@ -61,6 +61,8 @@ r24   timing model of r22's database       hand-off         --        --        
                                            (0.1 to 9.1 ps)
 r25   spare cells (46 groups), flow of     detailed route   -117.6    -0.64      -9.3      0          0     16,525
       ac28ffa, build seeded from r22       (trial)                                                          (placed)
+r26   clean make of 680024e (RTL           hold ECO (at     +25.2     0.0        +10.0     0          --    --
+      repairs, leaf trees, spares)         this record)                          (FF)
 ===== ==================================== ================ ========= ========== ========= ========== ===== ===========
 
 Records: r01_first_synthesis.rst, r02_placement_ready_paths.rst,
@@ -70,12 +72,12 @@ r07_routed_pass.rst (with r07_clock_report.txt), r08_eco.rst,
 r10_congestion_and_clock.rst, r11_release.rst, r12_release.rst,
 r13_slew_and_notch.rst, r14_routed_eco.rst, r15_clean_eco.rst (with r16) and
 r17_clean_eco.rst (with r18), r19_clean_eco.rst, r20_clean_make.rst,
-r21_slew_trunk_trial.rst, r22_clean_make.rst, r23_leaf_trees.rst, r24_timing_model.rst and r25_spares.rst. r13's figures are the hold stage's own, on its
+r21_slew_trunk_trial.rst, r22_clean_make.rst, r23_leaf_trees.rst, r24_timing_model.rst, r25_spares.rst and r26_rtl_repairs.rst. r13's figures are the hold stage's own, on its
 routed and extracted input, before it was killed; r14's and r16's are their ECO stage's own after
 the route, extracted. r21's are its second part's, from a sign-off run with --only
 (routing, drc, lvs, electrical, slack, clocks, parasitics, ir), so without a cell area. r10's figures are from
 placement estimates after timing repair, r23's from its global route, and r25's from
-detailed placement (setup and hold with ideal clocks) and its detailed route (overflow, markers).
+detailed placement (setup and hold with ideal clocks) and its detailed route (overflow, markers). r26's, until its sign-off lands, are the hold ECO's before its route, with the ECO's nets estimated.
 From r06 on, setup and hold are with the built tree (propagated clocks): the
 r06 row gives setup at SS at global route and hold at FF after repair, and
 its overflow is that of the global route that the stage keeps. From r07 on,
