@@ -1,14 +1,13 @@
-r26: the RTL repairs, one clean make through sign-off
-=====================================================
+r26: the RTL repairs, one clean make, stopped in the slew stage
+===============================================================
 
 Running the top level against the interface found four faults of the RTL
 after r22. We repaired them together in 680024e and took the repaired RTL
 through one new run, r26, since no routed database of r22 was left to
 patch. r26 is ``make handoff bumps-check THREADS=12 FLOW_THREADS=12
 CLOCK_THREADS=8 SCAN_THREADS=3`` of 680024e in a clean clone with an empty
-build folder, started 07:38 UTC. Its sign-off is to be run on the same build
-from a later commit that changes only the testbench, design.json's bench runs
-and the documents, none of them an input of a flow stage.
+build folder, started 07:38 UTC. It stopped in the routed slew stage
+(below), so no sign-off of it ran.
 
 r26 is the first routed run of the leaf trees of three planned levels (r23)
 and of the spare cells (r25), both on main since r22.
@@ -120,7 +119,8 @@ Weaknesses of the new parts, as their author listed them:
 Flow
 ----
 
-From the logs, as far as the run had gone when this record was written::
+The run stopped in the routed slew stage, after 13,284 s, with exit 2. From
+the logs::
 
     stage 3_1_global_place: 229 s
     stage 4_2_timing_repair: 409 s
@@ -129,15 +129,51 @@ From the logs, as far as the run had gone when this record was written::
     global route                     slow  setup WNS    -68.5 TNS    -3039.3  hold WNS     21.0 TNS        0.0 ps
     global route                     fast  setup WNS    214.5 TNS        0.0  hold WNS    -14.9 TNS     -263.3 ps
     stage 5_2_detail_route: 2507 s
+    [INFO DRT-0199]   Number of violations = 1.
     routed, extracted                slow  setup WNS    -93.0 TNS    -4367.5  hold WNS     17.3 TNS        0.0 ps
     after slew repair                slow  setup WNS    -18.5 TNS      -89.9  hold WNS     17.3 TNS        0.0 ps
     after setup sizing               slow  setup WNS     25.2 TNS        0.0  hold WNS     17.3 TNS        0.0 ps
     eco: core_clk mean arrival 286.7 ps at SS, 777 leaf nets, 2232 port registers of 2331, worst 53.8 ps from the mean
-    after the chains, new nets estimated fast  setup WNS    237.5 TNS        0.0  hold WNS     10.0 TNS        0.0 ps
+    eco: 12646 short endpoints, 537 delay chains of 537 cells (2 of HB1 cells, 435 on port paths), 0 left for want of setup slack
+    stage 5_3_hold_eco: 1435 s
+    [INFO DRT-0199]   Number of violations = 2.
+    hold ECO routed, extracted       slow  setup WNS      3.0 TNS        0.0  hold WNS     25.8 TNS        0.0 ps
+    hold ECO routed, extracted       fast  setup WNS    234.4 TNS        0.0  hold WNS      0.8 TNS        0.0 ps
+    stage 5_3_hold: 6421 s
+    slew: 21 pins over the slew limit, routed, extracted, scan_en and scan_mode free
+    slew: net net13031, 82 loads within 10.4 x 8.2 um behind load_slew13032 (BUFx24_ASAP7_75t_R), 16 pins over the limit: 3 runs
+    slew: net _000610_ (5 pins over the limit) driven by SDFHx1_ASAP7_75t_L, not a buffer or an inverter, left
+    slew route: 4 nets to route; every other net keeps its wires
+    [ERROR DRT-1231] Pin u_port1.table_issued\[12\]$_SDFFE_PP0P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_port2.rec_commit_ptr\[3\]$_SDFFE_PP0P_/SE does not have access point
+    Error: eco_slew_route.tcl, 111 DRT-1231
+    stage 5_4_slew: 710 s
 
-The worst path at global route runs inside port 0, into
-u_port0.u_lane.held_got_resp[0], through six BUFx2 in a row within 25 um,
-with 38 ps of clock skew against it. Setup at global route is 52 ps worse
-than r22's (-16.2 ps) and 34 ps worse than r23's trial of the same trees on
-r22's placement (-34.7 ps). The hold stage's slew repair and setup sizing
-took it to +25.2 ps before its route.
+What the logs show:
+
+- Setup at global route is -68.5 ps, 52 ps worse than r22's (-16.2 ps) and
+  34 ps worse than r23's trial of the same trees on r22's placement (-34.7
+  ps). The worst path runs inside port 0, into
+  u_port0.u_lane.held_got_resp[0], through six BUFx2 in a row within 25 um,
+  with 38 ps of clock skew against it. The hold ECO's slew repair and setup
+  sizing then reached +25.2 ps, and its route +3.0 ps at SS (r22: +20.4 ps)
+  with hold +0.8 ps at FF (r22: +1.5 ps).
+- The hold ECO's route ended with two markers (r22: none): a short and a
+  spacing violation on M3 between two signal nets and VDD and VSS at about
+  (98.7, 125.0) um (reports/5_3_hold_drc.rpt). The first route ended with one.
+- The slew stage split the scan-enable net net13031 (82 SE loads in a box of
+  10.4 x 8.2 um at the west edge, x 1.9 to 13.4 um, y 14.5 to 22.7 um) into
+  three, and its route, with every other wire kept, found no access point
+  for two SE pins in that box. The router stops on DRT-1231, so the stage
+  failed. In r22 the same split of the matching net routed cleanly.
+- Five pins of net _000610_ stay over the slew limit, because its driver is
+  a flop (u_regs.reg_rdata[10]), whose output now runs about 75 um to two
+  NAND2 loads of the bridge's pclk side beside the APB pins. The slew stage
+  leaves such a driver to the flavour stage, which did not run.
+
+Neither the flavour stage, the final database, the hand-off views nor the
+sign-off run of the repaired RTL ran, so the repaired RTL is not signed off.
+The next step is a slew route that can reach the pins of a split net in a
+crowded box (for example by routing again the nets whose wires cover those
+pins), and then the rest of the flow and sign-off from the hold stage's
+database.

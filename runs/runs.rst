@@ -61,8 +61,9 @@ r24   timing model of r22's database       hand-off         --        --        
                                            (0.1 to 9.1 ps)
 r25   spare cells (46 groups), flow of     detailed route   -117.6    -0.64      -9.3      0          0     16,525
       ac28ffa, build seeded from r22       (trial)                                                          (placed)
-r26   clean make of 680024e (RTL           hold ECO (at     +25.2     0.0        +10.0     0          --    --
-      repairs, leaf trees, spares)         this record)                          (FF)
+r26   clean make of 680024e (RTL           slew route,      +3.0      0.0        +0.8      0          2     --
+      repairs, leaf trees, spares)         failed           (routed)             (FF)
+                                           (DRT-1231)
 ===== ==================================== ================ ========= ========== ========= ========== ===== ===========
 
 Records: r01_first_synthesis.rst, r02_placement_ready_paths.rst,
@@ -77,7 +78,7 @@ routed and extracted input, before it was killed; r14's and r16's are their ECO 
 the route, extracted. r21's are its second part's, from a sign-off run with --only
 (routing, drc, lvs, electrical, slack, clocks, parasitics, ir), so without a cell area. r10's figures are from
 placement estimates after timing repair, r23's from its global route, and r25's from
-detailed placement (setup and hold with ideal clocks) and its detailed route (overflow, markers). r26's, until its sign-off lands, are the hold ECO's before its route, with the ECO's nets estimated.
+detailed placement (setup and hold with ideal clocks) and its detailed route (overflow, markers). r26's are the hold ECO's after its route, extracted, with the route's markers.
 From r06 on, setup and hold are with the built tree (propagated clocks): the
 r06 row gives setup at SS at global route and hold at FF after repair, and
 its overflow is that of the global route that the stage keeps. From r07 on,

@@ -26,9 +26,11 @@ merge's clock was stopped, a replay that never ended after a LOG_WORDS write
 APB read data cleared by a core reset. Each has its own part of the
 testbench, which failed on the RTL before and passes now, and busy_write is
 again one of the twelve sign-off runs. r26, one clean make of the repaired
-RTL through sign-off, is running (runs/r26_rtl_repairs.rst holds the
-repairs, their tests and the run as far as it had gone). Until its sign-off
-lands, every figure below is r22's, of the RTL before the repairs.
+RTL, stopped in the routed slew stage: the router found no access point for
+two scan-enable pins of a split net in a crowded box at the west edge
+(DRT-1231), after the hold ECO's route had left two markers and setup at
++3.0 ps (runs/r26_rtl_repairs.rst). No sign-off of the repaired RTL has run,
+so every figure below is r22's, of the RTL before the repairs.
 
 r22 gave **SIGNOFF PASS** for the RTL before the repairs from one clean
 `make signoff` of commit ac28ffa (r22, runs/r22_clean_make.rst): 29 checks
