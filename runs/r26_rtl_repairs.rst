@@ -171,9 +171,26 @@ What the logs show:
   NAND2 loads of the bridge's pclk side beside the APB pins. The slew stage
   leaves such a driver to the flavour stage, which did not run.
 
+A second attempt on the same build (runs/r26_slew_trial.patch, applied to
+flow/eco_slew.tcl at 50be15f) also unwired every signal net with a pin within
+2 um of the split loads and the two nets of the hold route's markers, 1,033
+nets in all, so that the router could move them off the SE pins. make redid
+only the slew stage. Its route stopped on the same two pins::
+
+    slew: 1033 nets beside the split loads or on the hold route's 2 markers lose their wires too
+    [ERROR DRT-1231] Pin u_port1.table_issued\[12\]$_SDFFE_PP0P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_port2.rec_commit_ptr\[3\]$_SDFFE_PP0P_/SE does not have access point
+    stage 5_4_slew: 611 s
+
+A look at the slew stage's database then showed that the two flops are not
+near the split net at all. They sit at (50.7, 135.0) um and (154.4, 92.9) um,
+and their SE pins are on net2536 and net2636, which no stage after the hold
+route changed. So the wires beside the split loads are not the cause, and
+the patch is not kept. Why the router finds no access point for two pins
+whose own wires it kept, after the full route had reached them, is not yet
+known. The spare cells (r25) and the leaf trees (r23) are the parts of this
+flow that no earlier slew route has seen.
+
 Neither the flavour stage, the final database, the hand-off views nor the
-sign-off run of the repaired RTL ran, so the repaired RTL is not signed off.
-The next step is a slew route that can reach the pins of a split net in a
-crowded box (for example by routing again the nets whose wires cover those
-pins), and then the rest of the flow and sign-off from the hold stage's
-database.
+sign-off run of the repaired RTL ran in r26, so the repaired RTL is not
+signed off.
