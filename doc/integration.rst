@@ -322,8 +322,9 @@ A pclk reset alone leaves the engine replaying and the registers as they
 were. PREADY, PSLVERR and irq are low from the first instant of reset. An
 access cut by the reset takes effect once if its request had already reached
 the core, and otherwise not at all. An APB master that is reset by the same
-signal and drops PSEL at once causes no effect. The first access after the
-release is served normally.
+signal and drops PSEL at once causes no effect. An access that a master
+holds through the reset completes once after the release, with the result of
+its one service. The first access after the release is served normally.
 
 The two resets can be asserted and released in any order. In shift mode
 scan_mode holds both internal resets inactive, and the reset pins have no
