@@ -64,6 +64,10 @@ r25   spare cells (46 groups), flow of     detailed route   -117.6    -0.64     
 r26   clean make of 680024e (RTL           slew route,      +3.0      0.0        +0.8      0          2     --
       repairs, leaf trees, spares)         failed           (routed)             (FF)
                                            (DRT-1231)
+r27   trial on r26's hold database,        GDS, sign-off:   +3.0      0.0        +6.5      0          2     17,854
+      slew stage left out (make -o)        FAIL (routing,
+                                           lvs, electrical,
+                                           record)
 ===== ==================================== ================ ========= ========== ========= ========== ===== ===========
 
 Records: r01_first_synthesis.rst, r02_placement_ready_paths.rst,
@@ -73,7 +77,7 @@ r07_routed_pass.rst (with r07_clock_report.txt), r08_eco.rst,
 r10_congestion_and_clock.rst, r11_release.rst, r12_release.rst,
 r13_slew_and_notch.rst, r14_routed_eco.rst, r15_clean_eco.rst (with r16) and
 r17_clean_eco.rst (with r18), r19_clean_eco.rst, r20_clean_make.rst,
-r21_slew_trunk_trial.rst, r22_clean_make.rst, r23_leaf_trees.rst, r24_timing_model.rst, r25_spares.rst and r26_rtl_repairs.rst. r13's figures are the hold stage's own, on its
+r21_slew_trunk_trial.rst, r22_clean_make.rst, r23_leaf_trees.rst, r24_timing_model.rst, r25_spares.rst, r26_rtl_repairs.rst and r27_trial_without_slew.rst. r13's figures are the hold stage's own, on its
 routed and extracted input, before it was killed; r14's and r16's are their ECO stage's own after
 the route, extracted. r21's are its second part's, from a sign-off run with --only
 (routing, drc, lvs, electrical, slack, clocks, parasitics, ir), so without a cell area. r10's figures are from

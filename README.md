@@ -27,10 +27,17 @@ APB read data cleared by a core reset. Each has its own part of the
 testbench, which failed on the RTL before and passes now, and busy_write is
 again one of the twelve sign-off runs. r26, one clean make of the repaired
 RTL, stopped in the routed slew stage: the router found no access point for
-two scan-enable pins of a split net in a crowded box at the west edge
-(DRT-1231), after the hold ECO's route had left two markers and setup at
-+3.0 ps (runs/r26_rtl_repairs.rst). No sign-off of the repaired RTL has run,
-so every figure below is r22's, of the RTL before the repairs.
+two scan-enable pins (DRT-1231), twice (runs/r26_rtl_repairs.rst). r27, a
+trial that left the slew stage out on r26's database (make -o), took the
+repaired RTL through sign-off: **SIGNOFF FAIL**, 26 groups passed, failed
+routing and lvs (the hold route's short of one net to VDD and one spacing
+violation on M3), electrical (16 SE pins of one scan-enable net at 0.334 ns
+against 0.32 ns at FF) and record (figures moved); setup +3.0 ps at SS, hold
++6.5 ps at FF (runs/r27_trial_without_slew.rst, picture
+runs/r27_routed.png). The three real failures are what the slew stage
+mends, so the repaired RTL is not signed off until that stage routes. The
+targets table below keeps r22's figures, of the RTL before the repairs,
+unless a row names r27.
 
 r22 gave **SIGNOFF PASS** for the RTL before the repairs from one clean
 `make signoff` of commit ac28ffa (r22, runs/r22_clean_make.rst): 29 checks
@@ -54,21 +61,19 @@ hold, overflow and utilization as in r22.
 
 Since r22, the leaf trees are no longer built by the tree builder. From
 87ddb8e the clock tree stage builds three planned levels below each root
-(runs/r23_leaf_trees.rst, specification, Clocks, Leaf trees). On r22's
-placed design they read 388.3 ps of insertion and 89.9 ps of skew at
-placement with the trunk on the M5 wire estimate, and 354.6 ps and 75.3 ps
-with the trunk on its own wire, against 475.8 ps and 105.4 ps for r22's
-tree read the same way. They have not been routed yet: the figures in the
-table below are r22's, of the tree builder's trees, until the release run of
-1.1 (doc/releases.rst) reads the new trees extracted.
+(runs/r23_leaf_trees.rst, specification, Clocks, Leaf trees). Their first
+extracted reading, in trial r27, is 358.0 ps of insertion and 69.9 ps of
+skew at SS: every region's latest sink is within 345.3 ps, and the insertion
+miss is the 79 flops clocked from the trunk itself.
 
 Open, with the cause (signoff/pending) and the runs:
 
 | Item | Figure | Cause and next step |
 |---|---|---|
-| Insertion | 455.3 ps (r22, extracted); 388.3 ps at placement (r23) | port 0's trunk and gate, and 237 of its flops beside the scoreboard, about 240 um from its gate; four attempts recorded (regions, gate clones, SRAM buffers, planned leaf trees) |
+| Insertion | 358.0 ps (r27 trial, extracted; r22: 455.3 ps) | the 79 flops clocked from the trunk itself, at 13 to 18 levels; every region's latest sink is within 345.3 ps; four attempts recorded (regions, gate clones, SRAM buffers, planned leaf trees) |
 | Liberty model | up to 9.1 ps optimistic at SS (target inputs' hold), 1.4 ps at FF (r24, was 51.3 ps and 75.7 ps in r22's model) | the chip's driving cell sees a model pin as one lumped capacitance; the read-back now fails on it, so `make handoff-check` fails |
-| Skew | 106.5 ps (r22, extracted); 89.9 ps at placement on the M5 reading, 75.3 ps with the trunk on its own wire (r23) | the extracted figure of the new trees comes from the release run |
+| Skew | 69.9 ps, met in the r27 trial (r22: 106.5 ps) | not yet met in a clean make signoff, because r26 stopped in the slew stage |
+| Slew route | the clean make stops in the slew stage (r26); without it sign-off fails on routing, lvs, electrical and record (r27) | DRT-1231 on two SE pins far from the split net, not mended by routing 1,033 nets beside the split loads again; cause not yet known |
 
 Weaknesses: hold at FF is +2.2 ps, just above the flavour stage's 2 ps
 margin; the trunk balance stops after one swap, on the port-register guard.
@@ -100,8 +105,8 @@ sign-off run's.
 | Clock-gating checks of the six gates | slack not negative | worst setup +644.2 ps (SS), hold +167.1 ps (FF), both modes | r12, scripts/gate_checks.tcl | met |
 | Trunk delay to each regional gate | at most 160 ps | 134.1 to 154.3 ps, branch 138.9 ps | r22 | met |
 | Spread of the trunk delays | at most 25 ps | 20.2 ps (26.4 ps in r19 and r20) | r22 | met |
-| Insertion delay | at most 350 ps | 455.3 ps (r23's trees at placement: 388.3 ps) | r22 | missed |
-| Skew over flop and SRAM clock pins | at most 80 ps | 106.5 ps (r23's trees at placement: 89.9 ps, 75.3 ps with the trunk on its own wire) | r22 | missed |
+| Insertion delay | at most 350 ps | 455.3 ps; 358.0 ps in the r27 trial with the leaf trees | r22, r27 | missed |
+| Skew over flop and SRAM clock pins | at most 80 ps | 106.5 ps; 69.9 ps in the r27 trial with the leaf trees | r22, r27 | missed in a clean run |
 | core_clk flops behind a regional gate | at least 90% | 98.96% (19,709 of 19,917) | r22 | met |
 | Port-register arrival from the mean | at most 62.5 ps | 58.3 ps (r20: 58.4 ps) | r22 sign-off | met |
 | SLVT share | at most 32% of cells | 12.5% of 133,790 cells | r22 | met |
