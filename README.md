@@ -82,8 +82,9 @@ Setup at global route on the new trees is -34.7 ps against r22's -16.2 ps
 (r23), so the release run may need more of the ECO stages than r22 did.
 
 CI runs the sign-off command's source checks at three cores from commit
-fa57925. .ci/run of ab59439 (the repairs and their tests) passed in 925 s in
-a clean clone with an empty HOME. .ci/run of 4ce23a2 (new trees, spare cells and timing model)
+fa57925. .ci/run of 944a90d (the repairs, their tests and the r26 and r27 records)
+passed in 975 s in a clean clone with an empty HOME; .ci/run of ab59439 passed
+in 925 s. .ci/run of 4ce23a2 (new trees, spare cells and timing model)
 passed in 943 s in a clean clone with an empty HOME. .ci/run of 0fa32a3
 passed in 791 s with nothing beside it. CI of 82a3d8e passed in 857 s (14.3 minutes) in a clean clone with
 an empty HOME, with r20's sign-off and r21's sign-off reading running beside
