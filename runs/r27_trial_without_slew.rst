@@ -100,8 +100,14 @@ This is the first extracted reading of the leaf trees of three planned levels
 (r23). Every region's latest sink lands within 345.3 ps, and skew is within
 its 80 ps. Insertion misses by 8 ps only on the 79 flops that the report
 counts as clocked from the trunk itself, 13 to 18 levels deep. The trunk
-report and the hand-off read-back ran after this record was written and are
-not part of it.
+report's own lines were not read for this record.
+
+make then ran the hand-off read-back and ended with exit 2 after 8,313 s.
+The GDS, the netlists and the block views (SPEF and SDC of both modes) read
+back at every corner. The Liberty models failed at all three corners, as the
+timing_model row of signoff/pending expects, worst on scan input hold (9.28
+ps at SS, 2.57 ps at FF) and target input hold (7.05 ps at SS, 1.14 ps at
+FF).
 
 What r27 decides
 ----------------
