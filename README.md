@@ -28,7 +28,8 @@ testbench, which failed on the RTL before and passes now, and busy_write is
 again one of the twelve sign-off runs. r26, one clean make of the repaired
 RTL, stopped in the routed slew stage: the router found no access point for
 two scan-enable pins (DRT-1231), twice (runs/r26_rtl_repairs.rst). r27, a
-trial that left the slew stage out on r26's database (make -o), took the
+trial that left the slew stage out on r26's database of 680024e (make -o,
+from 50be15f), took the
 repaired RTL through sign-off: **SIGNOFF FAIL**, 26 groups passed, failed
 routing and lvs (the hold route's short of one net to VDD and one spacing
 violation on M3), electrical (16 SE pins of one scan-enable net at 0.334 ns
