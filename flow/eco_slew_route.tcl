@@ -90,6 +90,80 @@ foreach name $rerouted {
     dict set guided $name 1
 }
 
+# nets routed again on their own guides, with their wires taken off
+# - The hold route's last markers: a route that keeps their wires leaves them. In r26 the
+#   hold route ended at two, a short of one net to VDD and a spacing violation to VSS on
+#   M3, which sign-off's routing and lvs found in trial r27
+#   (runs/r27_trial_without_slew.rst).
+# - Pins without an access point: a route beside kept wires can stop on DRT-1231 on a
+#   net that no ECO touched (r26: two SE pins far from the split net). The make rule
+#   (scripts/route_attempts.sh) then lists the pins that the router named in
+#   5_4_slew_access_pins.txt and runs this session again. With those nets unwired, trial
+#   r28 routed past the round in which r26 had stopped (runs/r28_slew_route.rst).
+# Clock nets and nets with a non-default rule keep their wires (sign-off judges them).
+proc reroute_net {net why} {
+    upvar 1 guided guided
+    if {[$net getSigType] ne "SIGNAL" || [dict exists $guided [$net getName]]} {
+        return 0
+    }
+    set clock [expr {[$net getNonDefaultRule] ne "NULL"}]
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            set clock 1
+        }
+    }
+    if {$clock} {
+        puts "slew route: [$net getName] ($why) is a clock net or has a non-default rule, and keeps its wires"
+        return 0
+    }
+    if {[llength [$net getGuides]] == 0} {
+        error "slew route: [$net getName] ($why) has no guide to be routed again on"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    dict set guided [$net getName] 1
+    puts "slew route: [$net getName] routed again: $why"
+    return 1
+}
+set marker_report $flow_build/reports/5_3_hold_drc.rpt
+if {![file exists $marker_report]} {
+    error "slew route: no marker report of the hold route ($marker_report)"
+}
+set in [open $marker_report]
+set markers 0
+while {[gets $in line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+        incr markers
+    } elseif {[regexp {^\s*srcs:} $line]} {
+        foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "slew route: net $name of the hold route's markers is not in the database"
+            }
+            reroute_net $net "on a marker of the hold route"
+        }
+    } elseif {![regexp {^\s*bbox = } $line] && [string trim $line] ne ""} {
+        error "slew route: unread line in $marker_report: $line"
+    }
+}
+close $in
+puts "slew route: the hold route left $markers markers"
+set access_file $flow_build/5_4_slew_access_pins.txt
+if {[file exists $access_file]} {
+    set in [open $access_file]
+    while {[gets $in name] >= 0} {
+        if {$name eq ""} continue
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "slew route: pin $name of $access_file is not a connected pin of the database"
+        }
+        reroute_net [$iterm getNet] "$name had no access point in an earlier attempt"
+    }
+    close $in
+}
+
 # every other net with pins to join keeps its wires
 set unwired {}
 foreach net [$block getNets] {

@@ -15,7 +15,7 @@ detail_route_stamp := $(call route_stamp,detail_route,flow/setup.tcl flow/detail
 hold_stamp := $(call route_stamp,hold,$(route_common) flow/net_names.tcl flow/eco_hold.tcl \
 	flow/eco_guides.tcl flow/eco_route.tcl)
 slew_stamp := $(call route_stamp,slew,$(route_common) flow/slew_pins.tcl flow/eco_slew.tcl \
-	flow/eco_guides.tcl flow/eco_slew_route.tcl)
+	flow/eco_guides.tcl flow/eco_slew_route.tcl scripts/route_attempts.sh)
 flavour_stamp := $(call route_stamp,flavour,$(route_common) flow/slew_pins.tcl flow/eco_flavour.tcl)
 final_stamp := $(call route_stamp,final,flow/setup.tcl flow/net_names.tcl flow/final.tcl constraints/samburu_rpe_shift.sdc)
 two_corners := FLOW_CORNERS="slow fast" CLOCK_BUILD=$(route_clock_dir)
@@ -52,11 +52,19 @@ $(route_flow_dir)/5_3_hold.odb: $(route_flow_dir)/5_2_detail_route.odb $(hold_st
 
 # The routed slew repair: each net with a load over the slew limit on the ECO route's
 # extraction is split between its driver and clones of it, and only the changed nets are
-# routed again, beside the kept wires. Three sessions, as the hold ECO.
+# routed again, beside the kept wires. Three sessions, as the hold ECO; the route session
+# runs up to three times when the router stops on a pin without an access point
+# (scripts/route_attempts.sh).
 $(route_flow_dir)/5_4_slew.odb: $(route_flow_dir)/5_3_hold.odb $(slew_stamp)
 	$(call run_stage,flow/eco_slew.tcl,5_4_slew_eco,$(two_corners))
 	$(call run_stage,flow/eco_guides.tcl,5_4_slew_guides,ECO_PREFIX=5_4_slew_eco)
-	$(call run_stage,flow/eco_slew_route.tcl,5_4_slew,$(two_corners))
+	start=$$(date +%s); \
+	scripts/route_attempts.sh $(route_flow_dir)/5_4_slew_access_pins.txt $(flow_logs)/5_4_slew.log \
+		env FLOW_BUILD=$(flow_dir) FLOW_THREADS=$(FLOW_THREADS) $(two_corners) \
+		openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/eco_slew_route.tcl; \
+	status=$$?; \
+	echo "stage 5_4_slew: $$(( $$(date +%s) - start )) s" | tee -a $(flow_logs)/5_4_slew.log; \
+	exit $$status
 
 # The last setup, hold and slew misses of the routed ECO, mended by swapping cells between
 # threshold flavours on its extraction; no cell or wire moves.

@@ -130,4 +130,24 @@ else
     expect_failure handoff_gds "expected the one top cell samburu_rpe" \
         "$PYTHON_EXE" scripts/handoff_gds.py "$bad/6_final.gds"
 fi
+# route_attempts.sh: a session that names new pins without access points is run again
+# with them listed; one that names a pin a second time ends the attempts with a failure.
+pins='u_a.q\[1\]$_SDFFE_PP0P_/SE u_b.r\[3\]$_SDFFE_PP0P_/SE'
+if ! FAKE_PINS=$pins FAKE_PIN_FILE=$out/route_pins.txt scripts/route_attempts.sh "$out/route_pins.txt" \
+        "$out/route_attempts.log" tests/cases/route_attempts_fake.sh > "$out/route_attempts_run.log" 2>&1; then
+    echo "FAIL route_attempts: a session that routes once its pins are listed failed:"
+    tail -3 "$out/route_attempts_run.log"
+    failed=1
+elif [ "$(cat "$out/route_pins.txt")" != "$(tr ' ' '\n' <<<"$pins" | sort)" ] \
+        || ! grep -q "attempt 2 passed" "$out/route_attempts_run.log"; then
+    echo "FAIL route_attempts listed other pins or took other attempts:"
+    cat "$out/route_pins.txt"
+    failed=1
+else
+    echo "ok   route_attempts lists the pins named and passes on the second attempt"
+fi
+expect_failure route_attempts_repeat "attempt 2 named a pin again" \
+    env FAKE_PINS="$pins" FAKE_PIN_FILE="$out/route_pins_repeat.txt" FAKE_REPEAT=1 \
+    scripts/route_attempts.sh "$out/route_pins_repeat.txt" "$out/route_attempts_repeat_session.log" \
+    tests/cases/route_attempts_fake.sh
 exit $failed
