@@ -68,6 +68,10 @@ r27   trial on r26's hold database,        GDS, sign-off:   +3.0      0.0       
       slew stage left out (make -o)        FAIL (routing,
                                            lvs, electrical,
                                            record)
+r28   two trials of the slew route on      first round      --        --         --        --         128   --
+      r26's database: (a) the nets of      of the route
+      the two pins unwired, (b) fillers    (a: passed,
+      off                                  b: DRT-1231)
 ===== ==================================== ================ ========= ========== ========= ========== ===== ===========
 
 Records: r01_first_synthesis.rst, r02_placement_ready_paths.rst,
@@ -77,12 +81,12 @@ r07_routed_pass.rst (with r07_clock_report.txt), r08_eco.rst,
 r10_congestion_and_clock.rst, r11_release.rst, r12_release.rst,
 r13_slew_and_notch.rst, r14_routed_eco.rst, r15_clean_eco.rst (with r16) and
 r17_clean_eco.rst (with r18), r19_clean_eco.rst, r20_clean_make.rst,
-r21_slew_trunk_trial.rst, r22_clean_make.rst, r23_leaf_trees.rst, r24_timing_model.rst, r25_spares.rst, r26_rtl_repairs.rst and r27_trial_without_slew.rst. r13's figures are the hold stage's own, on its
+r21_slew_trunk_trial.rst, r22_clean_make.rst, r23_leaf_trees.rst, r24_timing_model.rst, r25_spares.rst, r26_rtl_repairs.rst, r27_trial_without_slew.rst and r28_slew_route.rst. r13's figures are the hold stage's own, on its
 routed and extracted input, before it was killed; r14's and r16's are their ECO stage's own after
 the route, extracted. r21's are its second part's, from a sign-off run with --only
 (routing, drc, lvs, electrical, slack, clocks, parasitics, ir), so without a cell area. r10's figures are from
 placement estimates after timing repair, r23's from its global route, and r25's from
-detailed placement (setup and hold with ideal clocks) and its detailed route (overflow, markers). r26's are the hold ECO's after its route, extracted, with the route's markers.
+detailed placement (setup and hold with ideal clocks) and its detailed route (overflow, markers). r26's are the hold ECO's after its route, extracted, with the route's markers; r28's marker count is trial a's after the route's first round.
 From r06 on, setup and hold are with the built tree (propagated clocks): the
 r06 row gives setup at SS at global route and hold at FF after repair, and
 its overflow is that of the global route that the stage keeps. From r07 on,
