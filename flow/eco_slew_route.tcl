@@ -133,6 +133,7 @@ if {![file exists $marker_report]} {
 }
 set in [open $marker_report]
 set markers 0
+set marker_boxes {}
 while {[gets $in line] >= 0} {
     if {[string match "violation type:*" $line]} {
         incr markers
@@ -144,12 +145,88 @@ while {[gets $in line] >= 0} {
             }
             reroute_net $net "on a marker of the hold route"
         }
-    } elseif {![regexp {^\s*bbox = } $line] && [string trim $line] ne ""} {
+    } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} $line \
+            -> x0 y0 x1 y1 layer_name]} {
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} {
+            error "slew route: unknown layer in $marker_report: $line"
+        }
+        lappend marker_boxes [concat [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}] \
+            [$layer getRoutingLevel]]
+    } elseif {[string trim $line] ne ""} {
         error "slew route: unread line in $marker_report: $line"
     }
 }
 close $in
+if {[llength $marker_boxes] != $markers} {
+    error "slew route: $markers markers but [llength $marker_boxes] boxes in $marker_report"
+}
 puts "slew route: the hold route left $markers markers"
+# A marker's own nets, routed again alone, can come back to it: in trial r28 the short of
+# _069344_ to VDD's via stack on M3 came back in every round, since the M3 tracks beside
+# the stack were held by kept wires of other nets across the VDD rail. So every signal
+# net with a wire within 0.2 um of a marker, on its layer or the next one up or down
+# (a via by either of its layers), loses its wires too. (Trial r28 first took every net
+# with a pin within 1 um, 108 nets, and the route then fell only slowly from 2,966
+# markers.)
+set reach [expr {round(0.2 * $dbu)}]
+set reach_boxes [lmap box $marker_boxes {
+    lassign $box x0 y0 x1 y1 level
+    list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}] $level
+}]
+proc shape_levels {shape} {
+    if {![$shape isVia]} {
+        set level [[$shape getTechLayer] getRoutingLevel]
+        return [list $level $level]
+    }
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+        set via [$shape getVia]
+    }
+    return [list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]]
+}
+set path_itr [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set span [expr {100 * $dbu}]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $guided [$net getName]]} continue
+    # nets with no pin within 100 um of a marker have no wire near it either
+    set close 0
+    foreach iterm [$net getITerms] {
+        set cell [[$iterm getInst] getBBox]
+        foreach box $reach_boxes {
+            lassign $box x0 y0 x1 y1 level
+            if {[$cell xMax] >= $x0 - $span && [$cell xMin] <= $x1 + $span
+                    && [$cell yMax] >= $y0 - $span && [$cell yMin] <= $y1 + $span} {
+                set close 1
+                break
+            }
+        }
+        if {$close} break
+    }
+    if {!$close} continue
+    set near 0
+    $path_itr begin $wire
+    while {!$near && [$path_itr getNextPath $path]} {
+        while {!$near && [$path_itr getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            lassign [shape_levels $shape] bottom top
+            foreach box $reach_boxes {
+                lassign $box x0 y0 x1 y1 level
+                if {$top < $level - 1 || $bottom > $level + 1} continue
+                if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
+                    set near 1
+                    break
+                }
+            }
+        }
+    }
+    if {$near} {
+        reroute_net $net "a wire within 0.2 um of a marker of the hold route"
+    }
+}
 set access_file $flow_build/5_4_slew_access_pins.txt
 if {[file exists $access_file]} {
     set in [open $access_file]
