@@ -52,14 +52,36 @@ after it). It stopped in the first round on one of the two pins::
     Completing 80% with 41 violations.
     [ERROR DRT-1231] Pin u_port2.rec_commit_ptr\[3\]$_SDFFE_PP0P_/SE does not have access point
 
+Trial c: the hold route's markers, in r29's first make
+-------------------------------------------------------
+
+The make of 490f05b in r26's build (r29's first try, runs/r29_signoff.rst)
+routed the slew stage with the two pins' nets and the nets of the hold
+route's two markers unwired. It ended after 32 rounds at one marker, the
+hold route's own short of _069344_ to VDD on M3 at (98.727, 124.993) um;
+the spacing violation of _069334_ was gone. _069344_ runs on M3 at x =
+98.721 um across the VDD rail at y = 125.01 um, beside the rail's via stack
+to the M5 strap (its M3 pad at x = 98.727 to 98.817 um), and the M3 tracks
+west of it at 98.577, 98.613, 98.649 and 98.685 um are held there by kept
+wires of net12993, _066809_, _069197_ and _069244_ (read from r26's
+5_3_hold.odb).
+
+Trial c ran the route session again by hand at 10 threads with every
+signal net that has a pin on a cell within 1 um of a marker unwired too
+(108 nets, 116 to route). The first round ended at 2,966 markers, and the
+count fell only slowly (950, 681, 480, 396, 384, 306, 262, 219, 130, 105
+after eleven rounds, about two minutes a round), so it was stopped.
+
 Outcome
 -------
 
-The cause inside the router is not found. The route session now takes the
+The cause of DRT-1231 inside the router is not found. The route session now takes the
 wires off the nets of pins that an earlier attempt named under DRT-1231, and
 scripts/route_attempts.sh runs it up to three times (490f05b); a pin named a
 second time ends the attempts with a failure. The same session takes the
 wires off the signal nets of the hold route's last markers, which r27 showed
-failing routing and lvs. tests/check_scripts.sh runs route_attempts.sh on a
+failing routing and lvs, and from 0f74e1e also off every signal net with a
+wire within 0.2 um of a marker on its layer or the next (32 nets on r26's
+database, from a session that ran only the selection). tests/check_scripts.sh runs route_attempts.sh on a
 stand-in session that passes once its pins are listed, and on one that names
 a pin again, which must fail.
