@@ -20,8 +20,8 @@ and the grid split), and rows N1 to N9 from a reading of what had landed
 after r08, before the closure runs r09 to r11. Rows L1 to L13 come from a
 review of the revised clock section (leaf trees of planned depth), made from
 the requirements and that section alone after the trials of r23 and before
-the change landed. Row N21 is the lack of spare cells for a metal-only fix, and N22 the
-optimism of the Liberty model.
+the change landed. Row N21 is the lack of spare cells for a metal-only fix, N22 the
+optimism of the Liberty model, and N23 the slew stage's route on the repaired RTL.
 
 Bench runs are named by their +test name (Verification, Testbench runs, in
 samburu-rpe specification), unit testbenches and Murphi models by file name,
@@ -100,7 +100,7 @@ WINDOW_DEPTH 512.
      - The kit's fakeram models OR each write into the old word. The first
        record read from an X array is X wherever it holds 0, and record 257
        reads as the OR of records 1 and 257.
-     - Our model of each macro, with the kit's ports, overwrite on write and
+     - The project's model of each macro, with the kit's ports, overwrite on write and
        X on rd_out after a cycle without ce_in, used by all simulations and
        named for sign-off.
      - wrap (every queue and the divergence log past 256 entries),
@@ -888,6 +888,25 @@ WINDOW_DEPTH 512.
      - Script test handoff_model_check (an optimistic model); r24
        (runs/r24_timing_model.rst)
      - Open
+   * - N23
+     - serious
+     - The routed slew stage could not finish on the repaired RTL. In r26
+       its route stopped on DRT-1231 (no access point) for two SE pins on
+       nets that the stage had not changed, far from the split net, and the
+       stage kept the hold route's own last markers, a short of _069344_ to
+       VDD's via stack on M3 and a spacing violation to VSS, which failed
+       sign-off's routing and lvs in trial r27.
+     - The route session takes the wires off the nets of pins that an
+       earlier attempt named under DRT-1231, and scripts/route_attempts.sh
+       runs it up to three times (490f05b). It also takes the wires off the
+       signal nets of the hold route's markers and of every signal net with
+       a wire within 0.2 um of one, on its layer or the next (0f74e1e), and
+       routes them on their own guides. The cause inside the router is not
+       known.
+     - Trials r28 (runs/r28_slew_route.rst); r29, the make signoff of
+       0f74e1e in r26's build (runs/r29_signoff.rst); script test
+       route_attempts
+     - Fixed in r29's route (0 markers)
 
 The review also checked these without finding a fault: the 30% notch and the
 macro area, pin counts against edge lengths, the enable hop to the regional

@@ -142,7 +142,7 @@ A queue frees its entries in log order as the port retires its oldest
 transaction. A transaction retires only once it has completed and all its
 entries in the expected-data and side queues have been read. The scoreboard
 still sees the completion at the response beat, and dependent records do not
-wait for the compare. We do not free at completion, because fetch could then
+wait for the compare. A slot is not freed at completion, because fetch could then
 overwrite expected data that the lane has not read yet. This happens, for
 example, when the queues are full and a one-beat read's R beat waits in the
 lane behind earlier beats, and it gives a false mismatch or hides a real one.
@@ -179,7 +179,7 @@ round robin, into the 256x64 macro. When the log holds 256 entries it keeps
 them. The merge then still accepts each offer, drops it and counts it in
 DIV_STATUS.lost, which also sets STATUS.div_overflow, and a lane does not wait
 on a full log. The oldest entry sits in a head register for APB and leaves the
-log only when software reads DIV_HIGH. We rejected an overwriting circular log
+log only when software reads DIV_HIGH. An overwriting circular log was rejected
 because a mismatch that arrived between the two reads replaced the entry being
 read.
 
@@ -642,8 +642,8 @@ four queue wrappers. Fetch adds a four-entry read buffer for log words.
 
 The plan was to set WINDOW_DEPTH, inside 512 to 1,536, to come nearest 50,000
 cells. The window costs only about 18 cells a slot, so the whole range spans
-about 18,000 cells and no depth comes near the estimate. We set WINDOW_DEPTH
-to 512, the end of the range nearest it. No storage was removed to reach the
+about 18,000 cells and no depth comes near the estimate. WINDOW_DEPTH is
+set to 512, the end of the range nearest it. No storage was removed to reach the
 estimate, because each buffer serves the throughput or an ordering rule. The
 101,459 cells lie just above the locked figure of 100,000. Sign-off's size
 check counts cells less buffers and ties (92,062), and it has not yet been run
@@ -1029,7 +1029,7 @@ branch point, and its balance pads came on top of that.
 Leaf trees
 ~~~~~~~~~~
 
-We use three levels below the root and give each level as many loads as a
+The tree has three levels below the root, and each level gets as many loads as a
 strong buffer drives within a stage delay of about 30 ps. A leaf buffer
 (BUFx12f) takes 28 sinks whose box is at most 50 um in width plus height,
 which is 13 fF of clock pins and about 17 fF of wire (a Steiner tree of
@@ -1126,7 +1126,7 @@ Gate enables
 ~~~~~~~~~~~~
 
 A gate sees the clock 200 to 400 ps before its flops do (r05 and r06), and
-an enable path that ends at a gate loses that much of its cycle. We keep this loss off the
+an enable path that ends at a gate loses that much of its cycle. This loss is kept off the
 long paths. The enable of each gate comes from a register placed beside the
 gate and clocked by the free-running tap beside the gate, at leaf timing. The path from the
 idle logic of a region across the L to that register keeps a full cycle, and
@@ -1150,8 +1150,8 @@ Port budgets count from the mean clock arrival at the registers. The timing
 model states the insertion delay of the core_clk port, and the controller and
 the interconnect balance their clocks to it. The insertion therefore does not
 come off the budgets. A port register whose clock arrives later than the mean
-gains that much on its input paths and loses it on its output paths, and we
-keep port registers near the mean.
+gains that much on its input paths and loses it on its output paths, so
+port registers are kept near the mean.
 
 An input on a target port arrives 625 ps after the edge and must be captured at
 the next one, which leaves 1,250 - 625 - 35 = 590 ps at the slow corner. Data
@@ -1161,7 +1161,7 @@ registered ready would repeat a transfer on the cycle after the handshake. It
 reaches nothing else but one flag register (Units and their interfaces, Port
 unit). On the W channel the enable reaches 147 flops (data, strobes, last,
 valid and w_loaded), and on the address channels 68 (the shared field
-register, its table index, both valids and rec_loaded). We estimate about
+register, its table index, both valids and rec_loaded). The estimate is about
 200 ps for a buffer tree of four levels, the multiplexer and setup, which
 leaves about 390 ps. The log port leaves 715 ps on the same arithmetic.
 Outputs leave registers placed near their pins through the AND gate that

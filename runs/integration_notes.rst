@@ -13,7 +13,7 @@ Pin places
 flow/pins.tcl puts every pin at a computed coordinate with ``place_pin``, so
 the places follow from its arithmetic, the port list of rtl/samburu_rpe.v,
 the notch corner of flow/floorplan.tcl and the east end of the last SRAM on
-the south edge from flow/macros.tcl. We ran that arithmetic in plain tclsh, in
+the south edge from flow/macros.tcl. That arithmetic ran in plain tclsh, in
 a one-off copy of the script's procedures that is not kept. With r08's macros
 (the divergence log east of port 2's side queue, ending at x = 244.546) it
 gives every coordinate that was read from r08's database. Since commit

@@ -89,7 +89,7 @@ empty, so fetch_done never rises:
     [126309.137 ns] ERROR replay still busy after 50000 cycles: 300 of 300 records complete, 2804 of 2804 entries fetched
     LOG_WORDS 1402 written during a replay of 2804 entries: the replay did not end
 
-The RTL is frozen, so we did not change it. The run stays in tb/run.sh as a
+The RTL was frozen, so it was not changed. The run stays in tb/run.sh as a
 listed miss, outside design.json, because sign-off's mutant check needs
 every run to pass with no mutant. tb/run.sh prints it as MISS and fails if it
 ever passes. The interface tells software not to write LOG_WORDS while
@@ -107,9 +107,9 @@ rpe_clock_control_tb.sv already failed on both, but it tests the clock
 control alone, and no testbench checked in the whole design that each region
 really goes idle. samburu_rpe_tb.sv now does.
 
-We made local copies of the RTL, each with one gate held open (the enable
-register loaded with 1, or for port 1 also SE inverted), and ran the unit
-testbench of the top and the sign-off bench on them:
+Local copies of the RTL were made, each with one gate held open (the enable
+register loaded with 1, or for port 1 also SE inverted), and the unit
+testbench of the top and the sign-off bench ran on them:
 
 =================== ============================ ============================
 Copy                Top-level bench, 11 runs     samburu_rpe_tb.sv
@@ -131,7 +131,7 @@ Each copy fails at the first idle edge after the core reset, for example:
     ERROR at 57000: port 1 clock passed an edge with its region idle two edges earlier
     ERROR at 1759000: port 1 clock ran 201 edges of 200 with the engine idle
 
-We also tried to count the new check in sign-off, by running the mutant check
+Counting the new check in sign-off was also tried, by running the mutant check
 with samburu_rpe_tb.sv as an extra bench in a trial configuration kept
 outside the repository. It cannot work: the mutants are simulated on the
 command's own flattened netlist, in which the top's internal nets do not
@@ -149,7 +149,7 @@ has a meaning only in the cycle in which PREADY ends a read, and the
 specification promises nothing more. The interface now says that PRDATA is
 free in every other cycle, so it has no check there, and mutant 3 and any
 other mutant that changes PRDATA only outside the end of a read stay
-survivors for that reason. We did not define PRDATA as held, because that
+survivors for that reason. PRDATA is not defined as held, because that
 would promise integration a value that nothing uses.
 
 Checks seen to fail
@@ -194,7 +194,7 @@ The mutant check gave the same survivors as the r08 sign-off run (3, 8 and 14
 over all modules, 94 and 109 in control logic), so the new bench cases
 killed none of them. 94 and 109 (reset terms of fetch registers that
 replay_start also clears) were not part of this work. Both tool runs wrote
-into our own build folder, and make sim and make unit were run by their
+into this work's own build folder, and make sim and make unit were run by their
 scripts with an output folder there.
 
 Not run: gate-level simulation of the bench, the whole CI target, and the

@@ -25,7 +25,7 @@ Every SRAM pin channel of the four groups is a hot spot on VDD.
 Where the drop accrues
 ----------------------
 
-We ran OpenROAD's analyze_power_grid on a copy of r08's final database with
+OpenROAD's analyze_power_grid ran on a copy of r08's final database with
 the instance powers of that sign-off run's power report, the specification's
 macro powers added, the kit's resistances (0.4 ohm a square on M8 and M9, as
 sign-off takes them) and the 72 VDD and 66 VSS feed points of the sign-off
@@ -93,7 +93,7 @@ Test on r08's placement
 
 The test database is r08's final database with its supply wiring and supply
 pins removed and flow/pdn.tcl run again (signal wires overlap the new straps
-here, which does not matter for the drop). Our analysis of it reported:
+here, which does not matter for the drop). The analysis of it reported:
 
 ::
 

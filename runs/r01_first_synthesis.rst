@@ -6,7 +6,7 @@ SLVT allowed, no adder map, DFFHQx4 not used) with the window planned at
 1,024 entries. The design then counted 110,924 cells, far above the 50,000
 that the plan estimated. The window depth only moves about 18 cells a slot, so
 the whole allowed range spans about 18,000 cells and cannot bring the count
-near 50,000. We set WINDOW_DEPTH to 512, the end of the range nearest 50,000,
+near 50,000. WINDOW_DEPTH was set to 512, the end of the range nearest 50,000,
 and synthesized again.
 
 ============== ========= ============== ========= ========= ===================

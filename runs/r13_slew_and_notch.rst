@@ -2,7 +2,7 @@ r13: slew after routing and the notch strip
 ===========================================
 
 r12 (the release run) repeated r11 exactly, so its sign-off misses are r11's.
-While it ran, we read its databases for the causes of two of them, the 498
+While it ran, its databases were read for the causes of two of them, the 498
 pins over the slew limit and the four router markers at the notch corner, and
 tried the fixes in a trial (r13). The trial copied r12's build through the
 clock tree and ran timing repair, global and detailed routing and the hold

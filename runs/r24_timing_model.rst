@@ -12,11 +12,11 @@ the model was run again.
 Cause
 -----
 
-Before the change we read r22's models back, with the read-back's port groups
+Before the change r22's models were read back, with the read-back's port groups
 widened by the tick enable, the scan ports and irq. The model's slack less
 the flat block's (positive is optimistic) was at most 51.3 ps at SS, 36.7 ps
 at TT and 29.4 ps at FF on the old groups, and 75.7, 53.0 and 39.8 ps on
-irq's hold. We split it with the flat block timed twice more, without the
+irq's hold. It was split by timing the flat block twice more, without the
 SDC's derates, and without its driving cells (build/diag/flat_CORNER_*.log):
 
 * Derates. write_timing_model sets the SDC's derates, port delays and loads

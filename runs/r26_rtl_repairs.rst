@@ -2,8 +2,8 @@ r26: the RTL repairs, one clean make, stopped in the slew stage
 ===============================================================
 
 Running the top level against the interface found four faults of the RTL
-after r22. We repaired them together in 680024e and took the repaired RTL
-through one new run, r26, since no routed database of r22 was left to
+after r22. They were repaired together in 680024e, and the repaired RTL
+went through one new run, r26, since no routed database of r22 was left to
 patch. r26 is ``make handoff bumps-check THREADS=12 FLOW_THREADS=12
 CLOCK_THREADS=8 SCAN_THREADS=3`` of 680024e in a clean clone with an empty
 build folder, started 07:38 UTC. It stopped in the routed slew stage

@@ -522,7 +522,7 @@ module reset_xcheck_tb;
         end
     endtask
 
-    // Outputs change only at clock edges and reset edges, so we sample just after each
+    // Outputs change only at clock edges and reset edges, so the check samples just after each
     always @(posedge core_clk)
         if (armed) begin
             #0.1;
