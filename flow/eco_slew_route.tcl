@@ -41,54 +41,7 @@ while {[gets $in line] >= 0} {
     odb::dbGuide_create $net [$tech findLayer $layer_name] $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
 }
 close $in
-# nets with a non-default rule beside the changed nets
-# The router honours a non-default rule's spacing for the nets that it routes, not for
-# kept wires: in trial r21 the changed nets were routed on M6 beside the kept wires of
-# clock_trunk_root_net, whose rule doubles the spacing, and sign-off's routing rules
-# found two M6 spacing violations there, with the router at 0 markers
-# (runs/r21_slew_trunk_trial.rst). So a net with such a rule whose guide comes within
-# 2 um of a changed net's guide on M6 or M7 loses its wires too and is routed again on
-# its own guides. The flavour stage balances the trunk afterwards on the new extraction.
 set dbu [$block getDbUnitsPerMicron]
-set reach [expr {2 * $dbu}]
-set changed_boxes {}
-foreach name [dict keys $guided] {
-    foreach guide [[$block findNet $name] getGuides] {
-        if {[[$guide getLayer] getName] ni {M6 M7}} continue
-        set box [$guide getBox]
-        lappend changed_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    }
-}
-set rerouted {}
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] eq "NULL" || [dict exists $guided [$net getName]]} continue
-    set near 0
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        foreach other $changed_boxes {
-            lassign $other x0 y0 x1 y1
-            if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
-                set near 1
-                break
-            }
-        }
-        if {$near} break
-    }
-    if {!$near} continue
-    if {[llength [$net getGuides]] == 0} {
-        error "slew route: net [$net getName] has a non-default rule and no guide to be routed again on"
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    lappend rerouted [$net getName]
-}
-puts "slew route: [llength $rerouted] nets with a non-default rule beside the changed nets routed again on their own guides: $rerouted"
-foreach name $rerouted {
-    dict set guided $name 1
-}
 
 # nets routed again on their own guides, with their wires taken off
 # - The hold route's last markers: a route that keeps their wires leaves them. In r26 the
@@ -239,6 +192,58 @@ if {[file exists $access_file]} {
         reroute_net [$iterm getNet] "$name had no access point in an earlier attempt"
     }
     close $in
+}
+
+# nets with a non-default rule beside the nets to route
+# The router honours a non-default rule's spacing for the nets that it routes, not for
+# kept wires: in trial r21 the changed nets were routed on M6 beside the kept wires of
+# clock_trunk_root_net, whose rule doubles the spacing, and sign-off's routing rules
+# found two M6 spacing violations there, with the router at 0 markers
+# (runs/r21_slew_trunk_trial.rst). So a net with such a rule whose guide comes within
+# 2 um of a changed net's guide on M6 or M7 loses its wires too and is routed again on
+# its own guides. The flavour stage balances the trunk afterwards on the new extraction.
+# This runs after every other net to route is chosen: in r29 two nets beside a hold-route
+# marker, routed again, came onto M6 beside the kept wires of
+# clock_trunk_scoreboard_1_net, and sign-off found four M6 spacing violations there
+# (runs/r29_signoff.rst).
+set ndr_reach [expr {2 * $dbu}]
+set changed_boxes {}
+foreach name [dict keys $guided] {
+    foreach guide [[$block findNet $name] getGuides] {
+        if {[[$guide getLayer] getName] ni {M6 M7}} continue
+        set box [$guide getBox]
+        lappend changed_boxes [list [expr {[$box xMin] - $ndr_reach}] [expr {[$box yMin] - $ndr_reach}] \
+            [expr {[$box xMax] + $ndr_reach}] [expr {[$box yMax] + $ndr_reach}]]
+    }
+}
+set rerouted {}
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [dict exists $guided [$net getName]]} continue
+    set near 0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        foreach other $changed_boxes {
+            lassign $other x0 y0 x1 y1
+            if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
+                set near 1
+                break
+            }
+        }
+        if {$near} break
+    }
+    if {!$near} continue
+    if {[llength [$net getGuides]] == 0} {
+        error "slew route: net [$net getName] has a non-default rule and no guide to be routed again on"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    lappend rerouted [$net getName]
+}
+puts "slew route: [llength $rerouted] nets with a non-default rule beside the changed nets routed again on their own guides: $rerouted"
+foreach name $rerouted {
+    dict set guided $name 1
 }
 
 # every other net with pins to join keeps its wires
