@@ -25,20 +25,23 @@ merge's clock was stopped, a replay that never ended after a LOG_WORDS write
 (busy_write), an APB access held through a pclk reset carried out twice, and
 APB read data cleared by a core reset. Each has its own part of the
 testbench, which failed on the RTL before and passes now, and busy_write is
-again one of the twelve sign-off runs. r26, one clean make of the repaired
-RTL, stopped in the routed slew stage: the router found no access point for
-two scan-enable pins (DRT-1231), twice (runs/r26_rtl_repairs.rst). r27, a
-trial that left the slew stage out on r26's database of 680024e (make -o,
-from 50be15f), took the
-repaired RTL through sign-off: **SIGNOFF FAIL**, 26 groups passed, failed
-routing and lvs (the hold route's short of one net to VDD and one spacing
-violation on M3), electrical (16 SE pins of one scan-enable net at 0.334 ns
-against 0.32 ns at FF) and record (figures moved); setup +3.0 ps at SS, hold
-+6.5 ps at FF (runs/r27_trial_without_slew.rst, picture
-runs/r27_routed.png). The three real failures are what the slew stage
-mends, so the repaired RTL is not signed off until that stage routes. The
-targets table below keeps r22's figures, of the RTL before the repairs,
-unless a row names r27.
+again one of the twelve sign-off runs.
+
+r26, one clean make of the repaired RTL, stopped in the routed slew stage on
+DRT-1231, a pin without an access point (runs/r26_rtl_repairs.rst). The
+slew stage's route now takes the wires off the nets of such pins and runs
+again (scripts/route_attempts.sh), and routes the hold route's leftover
+markers again with the nets beside them (runs/r28_slew_route.rst). r29, the
+make signoff of 0f74e1e in r26's build, resumed from the slew stage (the
+RTL and every earlier stage's inputs unchanged), routed that stage to 0
+markers and gave **SIGNOFF FAIL** on routing alone: 28 groups passed, and
+sign-off's routing rules found 4 M6 spacing violations between two nets
+routed again beside the marker and the kept wires of a clock-trunk net
+(runs/r29_signoff.rst, picture runs/r29_routed.png). From r29: setup
++3.0 ps at SS, hold +6.5 ps at FF, IR drop 1.77%, port skew 44.6 ps, lvs,
+drc and electrical pass. e7b86bb routes such trunk nets again too; it has
+not yet been through sign-off. The targets table below keeps r22's
+figures, of the RTL before the repairs, unless a row names r29.
 
 r22 gave **SIGNOFF PASS** for the RTL before the repairs from one clean
 `make signoff` of commit ac28ffa (r22, runs/r22_clean_make.rst): 29 checks
@@ -63,27 +66,33 @@ hold, overflow and utilization as in r22.
 Since r22, the leaf trees are no longer built by the tree builder. From
 87ddb8e the clock tree stage builds three planned levels below each root
 (runs/r23_leaf_trees.rst, specification, Clocks, Leaf trees). Their first
-extracted reading, in trial r27, is 358.0 ps of insertion and 69.9 ps of
-skew at SS: every region's latest sink is within 345.3 ps, and the insertion
-miss is the 79 flops clocked from the trunk itself.
+extracted readings, in trial r27 and in r29, are 358.0 and 358.9 ps of
+insertion and 69.9 ps of skew at SS: every region's latest sink is within
+345.4 ps, and the insertion miss is the 79 flops clocked from the trunk
+itself.
 
 Open, with the cause (signoff/pending) and the runs:
 
 | Item | Figure | Cause and next step |
 |---|---|---|
-| Insertion | 358.0 ps (r27 trial, extracted; r22: 455.3 ps) | the 79 flops clocked from the trunk itself, at 13 to 18 levels; every region's latest sink is within 345.3 ps; four attempts recorded (regions, gate clones, SRAM buffers, planned leaf trees) |
-| Liberty model | up to 9.1 ps optimistic at SS (target inputs' hold), 1.4 ps at FF (r24, was 51.3 ps and 75.7 ps in r22's model) | the chip's driving cell sees a model pin as one lumped capacitance; the read-back now fails on it, so `make handoff-check` fails |
-| Skew | 69.9 ps, met in the r27 trial (r22: 106.5 ps) | not yet met in a clean make signoff, because r26 stopped in the slew stage |
-| Slew route | the clean make stops in the slew stage (r26); without it sign-off fails on routing, lvs, electrical and record (r27) | DRT-1231 on two SE pins far from the split net, not mended by routing 1,033 nets beside the split loads again; cause not yet known |
+| Insertion | 358.9 ps (r29, extracted; r27: 358.0 ps, r22: 455.3 ps) | the 79 flops clocked from the trunk itself, at 13 to 18 levels; every region's latest sink is within 345.4 ps; four attempts recorded (regions, gate clones, SRAM buffers, planned leaf trees) |
+| Liberty model | up to 9.1 ps optimistic at SS (target inputs' hold), 1.4 ps at FF (r24, was 51.3 ps and 75.7 ps in r22's model); in r29 up to 9.27 ps at SS (scan inputs' hold) and 3.05 ps at FF | the chip's driving cell sees a model pin as one lumped capacitance; the read-back now fails on it, so `make handoff-check` fails |
+| Skew | 69.9 ps, met in r29 (r22: 106.5 ps) | not yet met in a run that signed off, since r29 failed sign-off's routing |
+| Slew route | r29: 0 router markers, and sign-off's routing finds 4 M6 spacing violations beside the kept wires of clock_trunk_scoreboard_1_net | the nets with a non-default rule were chosen before the marker's neighbours; e7b86bb chooses them last, not yet through sign-off. The cause of DRT-1231 inside the router is not known |
 
-Weaknesses: hold at FF is +2.2 ps, just above the flavour stage's 2 ps
-margin; the trunk balance stops after one swap, on the port-register guard.
+Weaknesses: setup at SS is +3.0 ps in r29 (+14.1 ps in r22); r29's slew
+route reached 0 markers only in its 32nd and last round, on the hold route's
+own short; the trunk balance stops on the port-register guard (r22: after
+one swap).
 
-Setup at global route on the new trees is -34.7 ps against r22's -16.2 ps
-(r23), so the release run may need more of the ECO stages than r22 did.
+Setup at global route on the new trees is -34.7 ps in r23 and -68.5 ps in
+r26, against r22's -16.2 ps; the hold ECO's setup sizing brings it to +3.0
+ps after its route (r26).
 
 CI runs the sign-off command's source checks at three cores from commit
-fa57925. .ci/run of 944a90d (the repairs, their tests and the r26 and r27 records)
+fa57925. .ci/run of 3224610 (the slew route's attempts and the r28 record)
+passed in 856 s in a clean clone with an empty HOME, beside r29's make.
+.ci/run of 944a90d (the repairs, their tests and the r26 and r27 records)
 passed in 975 s in a clean clone with an empty HOME; .ci/run of ab59439 passed
 in 925 s. .ci/run of 4ce23a2 (new trees, spare cells and timing model)
 passed in 943 s in a clean clone with an empty HOME. .ci/run of 0fa32a3
@@ -205,5 +214,9 @@ Icarus Verilog, KLayout, jq and, for `make model`, rumur (Debian package).
 
 runs/r13_trial.patch and runs/r14_trial.patch are trial changes of
 flow/eco_hold.tcl made against 2af7901, and runs/r16_trial.patch against
-de66e68. The present flow carries what was kept of them, so they stay outside
-the build and CI and apply only at those commits.
+de66e68. runs/r26_slew_trial.patch, the second attempt at r26's slew route
+(1,033 nets beside the split loads routed again), is a change of
+flow/eco_slew.tcl made against 680024e; the slew route's attempts
+(scripts/route_attempts.sh) replaced it. The present flow carries what was
+kept of them, so they stay outside the build and CI and apply only at those
+commits.
