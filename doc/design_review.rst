@@ -901,12 +901,15 @@ WINDOW_DEPTH 512.
        runs it up to three times (490f05b). It also takes the wires off the
        signal nets of the hold route's markers and of every signal net with
        a wire within 0.2 um of one, on its layer or the next (0f74e1e), and
-       routes them on their own guides. The cause inside the router is not
-       known.
+       routes them on their own guides. Nets with a non-default rule beside
+       any of them are chosen last (e7b86bb), since r29's sign-off found two
+       such neighbours on M6 beside a trunk net's kept wires. The cause of
+       DRT-1231 inside the router is not known.
      - Trials r28 (runs/r28_slew_route.rst); r29, the make signoff of
        0f74e1e in r26's build (runs/r29_signoff.rst); script test
        route_attempts
-     - Fixed in r29's route (0 markers)
+     - The route reaches 0 markers (r29, in its last round); sign-off's
+       routing open until e7b86bb is seen through sign-off
 
 The review also checked these without finding a fault: the 30% notch and the
 macro area, pin counts against edge lengths, the enable hop to the regional
