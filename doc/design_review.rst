@@ -905,11 +905,13 @@ WINDOW_DEPTH 512.
        any of them are chosen last (e7b86bb), since r29's sign-off found two
        such neighbours on M6 beside a trunk net's kept wires. The cause of
        DRT-1231 inside the router is not known.
-     - Trials r28 (runs/r28_slew_route.rst); r29, the make signoff of
-       0f74e1e in r26's build (runs/r29_signoff.rst); script test
+     - Trials r28 (runs/r28_slew_route.rst); r29 and r30, the make
+       signoffs of 0f74e1e and e7b86bb in r26's build
+       (runs/r29_signoff.rst, runs/r30_signoff.rst); script test
        route_attempts
-     - The route reaches 0 markers (r29, in its last round); sign-off's
-       routing open until e7b86bb is seen through sign-off
+     - Open: r30 (e7b86bb) passed every group but routing, which failed
+       on the router's one last marker, an M3 spacing violation to VDD's
+       via stack (runs/r30_signoff.rst)
 
 The review also checked these without finding a fault: the 30% notch and the
 macro area, pin counts against edge lengths, the enable hop to the regional

@@ -39,9 +39,13 @@ sign-off's routing rules found 4 M6 spacing violations between two nets
 routed again beside the marker and the kept wires of a clock-trunk net
 (runs/r29_signoff.rst, picture runs/r29_routed.png). From r29: setup
 +3.0 ps at SS, hold +6.5 ps at FF, IR drop 1.77%, port skew 44.6 ps, lvs,
-drc and electrical pass. e7b86bb routes such trunk nets again too; it has
-not yet been through sign-off. The targets table below keeps r22's
-figures, of the RTL before the repairs, unless a row names r29.
+drc and electrical pass. e7b86bb routes such trunk nets again too. r30,
+the same make of e7b86bb, cleared those four and gave **SIGNOFF FAIL** on
+routing alone again: the slew route ended at one marker, an M3 spacing
+violation of one net to a VDD via stack at (98.819, 125.010) um, and every
+other group passed with r29's figures (setup +3.0 ps, hold +6.4 ps at FF;
+runs/r30_signoff.rst, picture runs/r30_routed.png). The targets table below
+keeps r22's figures, of the RTL before the repairs, unless a row names r29.
 
 r22 gave **SIGNOFF PASS** for the RTL before the repairs from one clean
 `make signoff` of commit ac28ffa (r22, runs/r22_clean_make.rst): 29 checks
@@ -78,7 +82,7 @@ Open, with the cause (signoff/pending) and the runs:
 | Insertion | 358.9 ps (r29, extracted; r27: 358.0 ps, r22: 455.3 ps) | the 79 flops clocked from the trunk itself, at 13 to 18 levels; every region's latest sink is within 345.4 ps; four attempts recorded (regions, gate clones, SRAM buffers, planned leaf trees) |
 | Liberty model | up to 9.1 ps optimistic at SS (target inputs' hold), 1.4 ps at FF (r24, was 51.3 ps and 75.7 ps in r22's model); in r29 up to 9.27 ps at SS (scan inputs' hold) and 3.05 ps at FF | the chip's driving cell sees a model pin as one lumped capacitance; the read-back now fails on it, so `make handoff-check` fails |
 | Skew | 69.9 ps, met in r29 (r22: 106.5 ps) | not yet met in a run that signed off, since r29 failed sign-off's routing |
-| Slew route | r29: 0 router markers, and sign-off's routing finds 4 M6 spacing violations beside the kept wires of clock_trunk_scoreboard_1_net | the nets with a non-default rule were chosen before the marker's neighbours; e7b86bb chooses them last, not yet through sign-off. The cause of DRT-1231 inside the router is not known |
+| Slew route | r30: one router marker left, an M3 spacing violation to a VDD via stack, sign-off's only failure (r29: 0 markers, reached in the last round) | the via stacks under each M5 strap pair leave two M3 tracks across each rail, and the cells' pins there sit in that column; next: a marker pass on the routed slew database until no marker is left, or keeping those pins out of the column. The cause of DRT-1231 inside the router is not known |
 
 Weaknesses: setup at SS is +3.0 ps in r29 (+14.1 ps in r22); r29's slew
 route reached 0 markers only in its 32nd and last round, on the hold route's
