@@ -52,8 +52,17 @@ Every other group passed as in r29 (lvs 7 of 7, drc 3 of 3, electrical 13 of
 setup +3.0 ps at SS, hold +6.4 ps at FF, IR drop 1.77%, clock skew 66.8 ps,
 port skew 44.2 ps, clock slew 56.8 ps, power 99.5 mW, cell area 17,855 um2.
 The runs/signoff.csv that the run wrote was not committed: the run failed.
-The own checks and the hand-off read-back ran after this record was
-written; r29's are in runs/r29_signoff.rst.
+Own checks (``scripts/own_checks.sh``): floorplan, SLVT share, scan shift
+and the reset check met; the clock report at SS missed on insertion only::
+
+    trunk            79       0   13-18      298.7      348.9      357.6       58.9  MISSED
+    trunk spread (ps)                          13.7    <= 25.0  met
+    insertion, flops and SRAMs (ps)           357.6   <= 350.0  MISSED
+    skew, flops and SRAMs (ps)                 69.9    <= 80.0  met
+
+The hand-off read-back had read back the netlist and the GDS when the make
+was stopped by hand, so that CI could run alone; its model views were not
+read back in r30 (r29's were, with the result in runs/r29_signoff.rst).
 
 Picture: runs/r30_routed.png.
 
