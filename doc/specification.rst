@@ -192,7 +192,8 @@ in the log, and the next DIV_LOW returns it. Without the flag that DIV_HIGH
 would have removed an entry whose low half was never read.
 
 Stored entries and the sticky STATUS bits survive CTRL.start, and only
-DIV_STATUS.lost restarts from 0. After a DIV_HIGH the head is refilled from
+DIV_STATUS.lost restarts from 0, counting an entry dropped at the edge of
+replay_start itself. After a DIV_HIGH the head is refilled from
 the macro within a few cycles, long before the next APB access can arrive.
 
 Throughput
@@ -403,7 +404,9 @@ Signal              Dir   Width Function
 =================== ===== ===== ==============================================
 clk                 in    1     clk_port[p]
 clk_free, rst_n     in    1     Free-running clock (tick counter), reset
-replay_start        in    1     Clears the port
+replay_start        in    1     Clears the port, except the response
+                                capture and the compare lane, which keep a
+                                beat already taken
 tick_en             in    1     The top-level tick_en, registered in the port
                                 on clk_free
 base_seq, base_slot in    16, S From the scoreboard, registered in the port,
@@ -508,7 +511,8 @@ div_pop             in    1     From rpe_regs (clk_free): a DIV_HIGH read
 div_head            out   64    The oldest entry, valid with div_head_valid
 div_head_valid      out   1     div_head holds an entry
 div_count           out   9     Entries held
-div_lost            out   16    Mismatches dropped since replay_start
+div_lost            out   16    Mismatches dropped since replay_start,
+                                from its own edge on
                                 (saturating)
 div_overflow        out   1     Level: div_lost is not zero
 port_mismatch       out   1     Pulse: an entry from a port was taken, which

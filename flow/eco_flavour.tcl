@@ -1,7 +1,7 @@
 # Routed ECO by threshold flavour: the last setup and hold misses of the routed,
 # extracted database, mended by swapping cells between the RVT, LVT and SLVT flavours
 #
-# Reads 5_4_slew.odb and 5_4_slew.spef (flow/eco_slew_route.tcl) and writes
+# Reads 5_4_slew.odb and 5_4_slew.spef (flow/eco_slew_route.tcl), or 5_4_function's, and writes
 # 5_5_flavour.odb, which the final stage reads. Run with FLOW_CORNERS="slow fast".
 # Nothing here extracts: a database written after an extraction has lost shapes
 # (flow/eco_route.tcl).
@@ -29,13 +29,18 @@
 source flow/setup.tcl
 source flow/slacks.tcl
 source flow/slew_pins.tcl
-open_stage 5_4_slew
+# FLAVOUR_INPUT=5_4_function after the functional ECO (flow/eco_function.tcl)
+set input 5_4_slew
+if {[info exists ::env(FLAVOUR_INPUT)]} {
+    set input $::env(FLAVOUR_INPUT)
+}
+open_stage $input
 if {[llength $flow_corners] != 2} {
     error "run the flavour ECO with FLOW_CORNERS=\"slow fast\""
 }
 set block [ord::get_db_block]
 foreach corner $flow_corners {
-    read_spef -corner $corner $flow_build/5_4_slew.spef
+    read_spef -corner $corner $flow_build/$input.spef
 }
 set ::clock_tree_built 1
 read_constraints constraints/samburu_rpe_func.sdc

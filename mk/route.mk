@@ -17,6 +17,8 @@ hold_stamp := $(call route_stamp,hold,$(route_common) flow/net_names.tcl flow/ec
 slew_stamp := $(call route_stamp,slew,$(route_common) flow/slew_pins.tcl flow/eco_slew.tcl \
 	flow/eco_guides.tcl flow/eco_slew_route.tcl scripts/route_attempts.sh)
 flavour_stamp := $(call route_stamp,flavour,$(route_common) flow/slew_pins.tcl flow/eco_flavour.tcl)
+function_stamp := $(call route_stamp,function,$(route_common) flow/eco_function.tcl flow/eco_function_edits.py \
+	flow/eco_guides.tcl flow/eco_slew_route.tcl scripts/route_attempts.sh)
 final_stamp := $(call route_stamp,final,flow/setup.tcl flow/net_names.tcl flow/final.tcl constraints/samburu_rpe_shift.sdc)
 two_corners := FLOW_CORNERS="slow fast" CLOCK_BUILD=$(route_clock_dir)
 
@@ -66,10 +68,51 @@ $(route_flow_dir)/5_4_slew.odb: $(route_flow_dir)/5_3_hold.odb $(slew_stamp)
 	echo "stage 5_4_slew: $$(( $$(date +%s) - start )) s" | tee -a $(flow_logs)/5_4_slew.log; \
 	exit $$status
 
+# Functional ECO
+# The layout is the routed slew stage of commit LAYOUT_BASE, with this commit's RTL change
+# made in its netlist (flow/eco_function.tcl). The base is checked out in
+# LAYOUT_BASE_TREE and built there to the slew stage by its own make, with this make's
+# thread counts and none of its other settings. With LAYOUT_BASE empty, the flavour stage
+# reads this tree's own slew stage instead.
+LAYOUT_BASE ?= 1d081c8
+LAYOUT_BASE_TREE ?= build/layout_base
+base_tree := $(abspath $(LAYOUT_BASE_TREE))
+base_build := $(base_tree)/build/flow
+flavour_input := $(if $(LAYOUT_BASE),5_4_function,5_4_slew)
+
+.PHONY: layout-base function
+layout-base: $(base_build)/5_4_slew.odb
+function: $(route_flow_dir)/5_4_function.odb
+
+$(base_tree)/.git:
+	git worktree add --detach $(base_tree) $(LAYOUT_BASE)
+
+# The base's make decides what it must redo; this rule runs it every time.
+$(base_build)/5_4_slew.odb $(base_build)/1_synth.v $(base_build)/2_5_pdn.odb &: $(base_tree)/.git FORCE
+	test "$$(git -C $(base_tree) rev-parse HEAD)" = "$$(git rev-parse $(LAYOUT_BASE)^{commit})"
+	MAKEFLAGS= $(MAKE) --no-print-directory -C $(base_tree) slew THREADS=$(THREADS) \
+		FLOW_THREADS=$(FLOW_THREADS) CLOCK_THREADS=$(CLOCK_THREADS) SCAN_THREADS=$(SCAN_THREADS)
+
+.PHONY: FORCE
+FORCE:
+
+$(route_flow_dir)/5_4_function.odb: $(base_build)/5_4_slew.odb $(base_build)/1_synth.v \
+		$(route_flow_dir)/1_synth.v $(function_stamp)
+	$(call run_stage,flow/eco_function.tcl,5_4_function_eco,$(two_corners) LAYOUT_BASE_BUILD=$(base_build))
+	$(call run_stage,flow/eco_guides.tcl,5_4_function_guides,ECO_PREFIX=5_4_function_eco)
+	start=$$(date +%s); \
+	scripts/route_attempts.sh $(route_flow_dir)/5_4_function_access_pins.txt $(flow_logs)/5_4_function.log \
+		env FLOW_BUILD=$(flow_dir) FLOW_THREADS=$(FLOW_THREADS) $(two_corners) \
+		ECO_PREFIX=5_4_function_eco ECO_OUT=5_4_function MARKER_REPORT=$(base_build)/reports/5_4_slew_drc.rpt \
+		openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/eco_slew_route.tcl; \
+	status=$$?; \
+	echo "stage 5_4_function: $$(( $$(date +%s) - start )) s" | tee -a $(flow_logs)/5_4_function.log; \
+	exit $$status
+
 # The last setup, hold and slew misses of the routed ECO, mended by swapping cells between
 # threshold flavours on its extraction; no cell or wire moves.
-$(route_flow_dir)/5_5_flavour.odb: $(route_flow_dir)/5_4_slew.odb $(flavour_stamp)
-	$(call run_stage,flow/eco_flavour.tcl,5_5_flavour,$(two_corners))
+$(route_flow_dir)/5_5_flavour.odb: $(route_flow_dir)/$(flavour_input).odb $(flavour_stamp)
+	$(call run_stage,flow/eco_flavour.tcl,5_5_flavour,$(two_corners) FLAVOUR_INPUT=$(flavour_input))
 
 $(route_flow_dir)/6_final.odb: $(route_flow_dir)/5_5_flavour.odb $(final_stamp)
 	$(call run_stage,flow/final.tcl,6_final)
@@ -100,7 +143,8 @@ $(route_flow_dir)/6_final.gds: $(route_flow_dir)/6_final.odb $(route_flow_dir)/k
 # bumps-check writes them from the grid stage into the build, where sign-off compares
 # them with the committed copy; bumps renews the committed copy.
 .PHONY: bumps bumps-check
-$(route_flow_dir)/bumps.toml: $(route_flow_dir)/2_5_pdn.odb scripts/bump_sources.tcl
+bumps_pdn := $(if $(LAYOUT_BASE),$(base_build),$(route_flow_dir))/2_5_pdn.odb
+$(route_flow_dir)/bumps.toml: $(bumps_pdn) scripts/bump_sources.tcl
 	set -o pipefail; PDN_DB=$< openroad -no_init -no_splash -exit scripts/bump_sources.tcl 2>&1 \
 		| sed -n '/^# Generated/,$$p' > $@.tmp
 	mv $@.tmp $@

@@ -102,9 +102,10 @@ module rpe_compare (
             if (pop)
                 read_ptr <= read_ptr + 8'd1;
 
+            // An entry dropped at the edge of replay_start is the first of the new count.
             if (replay_start) begin
-                div_lost <= 16'd0;
-                div_overflow <= 1'b0;
+                div_lost <= {15'd0, accept & ~keep};
+                div_overflow <= accept & ~keep;
             end else if (accept & ~keep & (div_lost != 16'hffff)) begin
                 div_lost <= div_lost + 16'd1;
                 div_overflow <= 1'b1;

@@ -7,7 +7,6 @@ module rpe_compare_lane #(
 ) (
     input              clk,
     input              rst_n,
-    input              replay_start,
 
     // beats from the outstanding table
     input              beat_valid,
@@ -86,7 +85,6 @@ module rpe_compare_lane #(
     reg [2:0]   held_other_cause;
     reg [3:0]   held_other_detail;
 
-    wire clear = !rst_n || replay_start;
 
     function [2:0] next_slot;
         input [2:0] slot;
@@ -180,7 +178,7 @@ module rpe_compare_lane #(
     end
 
     always @(posedge clk) begin
-        if (clear) begin
+        if (!rst_n) begin
             write_ptr <= 3'd0;
             request_ptr <= 3'd0;
             retire_ptr <= 3'd0;
@@ -241,7 +239,7 @@ module rpe_compare_lane #(
     wire take_other  = output_free && !pending_data && !pending_resp && !pending_last && pending_other;
 
     always @(posedge clk) begin
-        if (clear) begin
+        if (!rst_n) begin
             pending_data <= 1'b0;
             pending_resp <= 1'b0;
             pending_last <= 1'b0;
@@ -281,7 +279,7 @@ module rpe_compare_lane #(
 
     // queue entries of a transaction are free once its final beat has been compared
     always @(posedge clk) begin
-        if (clear)
+        if (!rst_n)
             done_valid <= 1'b0;
         else
             done_valid <= accept && check_matched && check_final;

@@ -504,8 +504,10 @@ module rpe_port #(
     wire       lane_room      = {1'b0, beat_space} >= lane_needed;
     wire       next_prefer    = prefer_read ? !b_waiting : r_waiting;
 
+    // The response capture and the compare lane take only the core reset, so that a beat
+    // taken in the cycles around replay_start still reaches the lane and gives its entry.
     always @(posedge clk) begin
-        if (clear) begin
+        if (!rst_n) begin
             r_seen <= 1'b0;
             b_seen <= 1'b0;
             r_waiting <= 1'b0;
@@ -839,7 +841,6 @@ module rpe_port #(
     rpe_compare_lane #(.PORT_INDEX(PORT_INDEX)) u_lane (
         .clk            (clk),
         .rst_n          (rst_n),
-        .replay_start   (replay_start),
         .beat_valid     (resp_valid),
         .beat_write     (resp_write),
         .beat_matched   (matched),
