@@ -1946,6 +1946,108 @@ module tb_samburu_rpe;
         model.idle_responses = 0;
     endtask
 
+    // A replay of two records on other ports, and one stray B or R beat on a port without a record. Edges are
+    // counted from the setup edge of the CTRL.start write. The beat is handed to the target a quarter cycle
+    // after edge delay, clear of the target's own edge, so its BVALID or RVALID is first sampled at edge
+    // delay + 2.
+    task automatic start_response_trial(int port, bit write, int delay, output int taken_edge,
+                                        output int request_edge);
+        logic [3:0] id;
+        logic [31:0] held;
+        logic [31:0] value;
+        logic [63:0] entry;
+        logic [63:0] expected;
+        logic error;
+        bit completed;
+        bit handshake;
+        string beat;
+
+        gen_begin();
+        for (int i = 1; i <= 2; i++) void'(emit(gen_plain((port + i) % PORTS, chance(50), between(0, 3))));
+        gen_end();
+        id = 4'(random32());
+        reg_write(REG_LOG_BASE, log_base);
+        reg_write(REG_LOG_WORDS, 32'(gen_words));
+        model.start_replay(log_base, gen_words, window_depth);
+
+        taken_edge = -1;
+        request_edge = -1;
+        fork
+            apb_transfer(1, REG_CTRL, 32'h1, value, error, completed);
+            begin
+                @(posedge apb_psel);
+                @(posedge pclk);
+                for (int edge_index = 0; edge_index < 600 && (taken_edge < 0 || request_edge < 0); edge_index++) begin
+                    if (edge_index > 0) begin
+                        @(posedge core_clk);
+                        handshake = write ? bvalid[port] && bready[port] : rvalid[port] && rready[port];
+                        if (taken_edge < 0 && handshake) taken_edge = edge_index;
+                        if (request_edge < 0 && log_arvalid) request_edge = edge_index;
+                    end
+                    if (edge_index == delay) begin
+                        #(period_ns / 4.0);
+                        inject_response(port, write, id, {random32(), random32(), random32(), random32()},
+                                        2'(random32()), 1'b1);
+                    end
+                end
+            end
+        join
+        beat = $sformatf("%s beat with ID %0d on port %0d, offered at edge %0d after the CTRL.start setup edge and taken at edge %0d",
+                         write ? "B" : "R", id, port, delay, taken_edge);
+        if (error || !completed) report_error($sformatf("CTRL.start beside a %s: completed %b PSLVERR %b", beat,
+                                                        completed, error));
+        if (taken_edge < 0) report_error($sformatf("%s was never taken", beat));
+        wait_replay(20000, 0);
+
+        reg_read(REG_DIV_STATUS, held);
+        if (held !== 32'h1)
+            report_error($sformatf("DIV_STATUS %08h after a %s, expected one entry held and none lost", held, beat));
+        reg_read(REG_STATUS, value);
+        if (value !== 32'h22)
+            report_error($sformatf("STATUS %08h after a %s, expected done and mismatch", value, beat));
+        if (held[8:0] != 0) begin
+            read_divergence(entry);
+            expected = divergence_entry(16'h0, port, CAUSE_UNEXPECTED_ID, 0, {12'b0, id}, 8'h00, 8'h00);
+            if ((entry & UNEXPECTED_ID_FIELDS) !== expected)
+                report_error($sformatf("entry %s after a %s, expected %s", divergence_text(entry), beat,
+                                       divergence_text(expected)));
+            void'(model.divergence_read(entry));
+        end
+        if (model.divergence_replay_count() != 1 || model.cause_count[CAUSE_UNEXPECTED_ID] != 1)
+            report_error($sformatf("start-response case not reached: %0d mismatches predicted beside a %s",
+                                   model.divergence_replay_count(), beat));
+        check_replay_end();
+    endtask
+
+    // Stray B and then R beats, offered at each of 48 edges around CTRL.start, with the port taken in turn.
+    // The first log request marks the start of the replay, and each sweep must reach well before and after it.
+    task automatic test_start_response();
+        int taken_edge;
+        int request_edge;
+        int earliest;
+        int latest;
+        string sweep;
+        targets_keep_up();
+        knobs_default();
+        for (int channel = 0; channel < 2; channel++) begin
+            earliest = 1000;
+            latest = -1000;
+            for (int delay = 0; delay < 48; delay++) begin
+                start_response_trial((delay + 2 * channel) % PORTS, channel == 0, delay, taken_edge, request_edge);
+                if (taken_edge >= 0 && request_edge >= 0) begin
+                    if (taken_edge - request_edge < earliest) earliest = taken_edge - request_edge;
+                    if (taken_edge - request_edge > latest) latest = taken_edge - request_edge;
+                end
+            end
+            sweep = channel == 0 ? "B beats" : "R beats";
+            $display("%s beside CTRL.start: taken from %0d edges before to %0d edges after the first log request",
+                     sweep, -earliest, latest);
+            if (earliest > -8 || latest < 24)
+                report_error($sformatf("start-response case not reached: %s taken %0d to %0d edges from the first log request",
+                                       sweep, earliest, latest));
+        end
+    endtask
+
     // The only fault of a replay is on the last beat of its last response, held 100 cycles past the rest
     task automatic test_last_response();
         gen_record_t record;
@@ -2221,6 +2323,7 @@ module tb_samburu_rpe;
     event run_peak;
     event run_busy_write;
     event run_idle_response;
+    event run_start_response;
     event run_last_response;
     event run_pclk_hold;
     event run_core_reset_read;
@@ -2239,6 +2342,7 @@ module tb_samburu_rpe;
         test_div_overflow();
         restart();
         test_idle_response();
+        test_start_response();
         restart();
         test_last_response();
         ->test_finished;
@@ -2247,6 +2351,7 @@ module tb_samburu_rpe;
     initial begin @(run_peak); test_peak(); ->test_finished; end
     initial begin @(run_busy_write); test_busy_write(); ->test_finished; end
     initial begin @(run_idle_response); test_idle_response(); ->test_finished; end
+    initial begin @(run_start_response); test_start_response(); ->test_finished; end
     initial begin @(run_last_response); test_last_response(); ->test_finished; end
     initial begin @(run_pclk_hold); test_pclk_hold(); ->test_finished; end
     initial begin @(run_core_reset_read); test_core_reset_read(); ->test_finished; end
@@ -2303,11 +2408,15 @@ module tb_samburu_rpe;
             end
             "core_reset": ->run_core_reset;
             "pclk_reset": ->run_pclk_reset;
-            "div_overflow": ->run_div_overflow;
+            "div_overflow": begin
+                watchdog_edges = 600000;
+                ->run_div_overflow;
+            end
             "random": ->run_random;
             "peak": ->run_peak;
             "busy_write": ->run_busy_write;
             "idle_response": ->run_idle_response;
+            "start_response": ->run_start_response;
             "last_response": ->run_last_response;
             "pclk_hold": ->run_pclk_hold;
             "core_reset_read": ->run_core_reset_read;
