@@ -1950,17 +1950,12 @@ module tb_samburu_rpe;
     // counted from the setup edge of the CTRL.start write. The beat is handed to the target a quarter cycle
     // after edge delay, clear of the target's own edge, so its BVALID or RVALID is first sampled at edge
     // delay + 2.
-    task automatic start_response_trial(int port, bit write, int delay, output int taken_edge,
-                                        output int request_edge);
-        logic [3:0] id;
-        logic [31:0] held;
+    task automatic start_beside_beat(int port, bit write, int delay, output logic [3:0] id, output int taken_edge,
+                                     output int request_edge, output string beat);
         logic [31:0] value;
-        logic [63:0] entry;
-        logic [63:0] expected;
         logic error;
         bit completed;
         bit handshake;
-        string beat;
 
         gen_begin();
         for (int i = 1; i <= 2; i++) void'(emit(gen_plain((port + i) % PORTS, chance(50), between(0, 3))));
@@ -1997,6 +1992,19 @@ module tb_samburu_rpe;
         if (error || !completed) report_error($sformatf("CTRL.start beside a %s: completed %b PSLVERR %b", beat,
                                                         completed, error));
         if (taken_edge < 0) report_error($sformatf("%s was never taken", beat));
+    endtask
+
+    // With the log empty the beat must leave exactly one cause 4 entry
+    task automatic start_response_trial(int port, bit write, int delay, output int taken_edge,
+                                        output int request_edge);
+        logic [3:0] id;
+        logic [31:0] held;
+        logic [31:0] value;
+        logic [63:0] entry;
+        logic [63:0] expected;
+        string beat;
+
+        start_beside_beat(port, write, delay, id, taken_edge, request_edge, beat);
         wait_replay(20000, 0);
 
         reg_read(REG_DIV_STATUS, held);
@@ -2046,6 +2054,124 @@ module tb_samburu_rpe;
                 report_error($sformatf("start-response case not reached: %s taken %0d to %0d edges from the first log request",
                                        sweep, earliest, latest));
         end
+    endtask
+
+    // Exactly 256 read data mismatches from port 1, none lost
+    task automatic fill_divergence();
+        logic [31:0] status;
+        targets_keep_up();
+        target_config[1].data_error_pm = 1000;
+        gen_begin();
+        for (int i = 0; i < 16; i++) void'(emit(gen_plain(1, 0, 15)));
+        gen_end();
+        start_replay();
+        wait_replay(20000, 0);
+        targets_keep_up();
+        expect_reg(REG_DIV_STATUS, {16'h0, 16'd256}, "DIV_STATUS after filling the log");
+        reg_read(REG_STATUS, status);
+        if (status !== 32'h22)
+            report_error($sformatf("STATUS %08h after filling the log, expected done and mismatch", status));
+        reg_write(REG_STATUS, 32'h3E);
+        model.finish_replay();
+    endtask
+
+    // STATUS.div_overflow is set only when the lost count rises from 0, so an empty replay brings the count back
+    // to 0 before the next trial. Otherwise a drop before the next start would leave no trace.
+    task automatic restart_lost_count();
+        gen_begin();
+        start_replay();
+        wait_replay(2000, 0);
+        reg_write(REG_STATUS, 32'h3E);
+        model.finish_replay();
+        expect_reg(REG_DIV_STATUS, {16'h0, 16'd256}, "DIV_STATUS after an empty replay");
+    endtask
+
+    // A stray beat beside CTRL.start whose entry meets the full log. A drop before the start is counted in the
+    // lost count of the replay before, which the start then restarts, so it leaves DIV_STATUS.lost at 0 and
+    // only STATUS.div_overflow shows it. A drop at the start edge or later leaves DIV_STATUS.lost at 1.
+    task automatic full_log_trial(int port, bit write, int delay, output int taken_edge, output int request_edge,
+                                  output int lost);
+        logic [3:0] id;
+        logic [31:0] value;
+        string beat;
+
+        expect_reg(REG_STATUS, 32'h0, "STATUS before a start beside a stray beat");
+        start_beside_beat(port, write, delay, id, taken_edge, request_edge, beat);
+        wait_replay(20000, 0);
+
+        reg_read(REG_DIV_STATUS, value);
+        lost = int'(value[31:16]);
+        if (value[8:0] != 9'd256 || lost > 1)
+            report_error($sformatf("DIV_STATUS %08h after a %s into a full log, expected 256 held and at most one lost",
+                                   value, beat));
+        if (taken_edge >= request_edge && lost != 1)
+            report_error($sformatf("DIV_STATUS %08h after a %s into a full log, taken after the first log request at edge %0d, expected one lost",
+                                   value, beat, request_edge));
+        reg_read(REG_STATUS, value);
+        if (value !== 32'h32)
+            report_error($sformatf("STATUS %08h after a %s into a full log, expected done, div_overflow and mismatch",
+                                   value, beat));
+        if (model.divergence_replay_count() != 1 || model.cause_count[CAUSE_UNEXPECTED_ID] != 1)
+            report_error($sformatf("full-log start case not reached: %0d mismatches predicted beside a %s",
+                                   model.divergence_replay_count(), beat));
+        reg_write(REG_STATUS, 32'h3E);
+        model.finish_replay();
+    endtask
+
+    // Stray B and R beats in turn beside CTRL.start with a full log, all on port 3. Keeping one port and
+    // alternating the kind holds the handshake a fixed number of edges after the offer. With the port taken in
+    // turn it can come an edge later, and the sweep then skips the start edge.
+    task automatic test_full_log_start();
+        int taken_edge;
+        int request_edge;
+        int lost;
+        int trials;
+        int last_before;
+        int first_after;
+        int latest;
+        logic [63:0] entry;
+
+        knobs_default();
+        fill_divergence();
+        trials = 16;
+        last_before = -1000;
+        first_after = 1000;
+        latest = -1000;
+        for (int delay = 0; delay < trials; delay++) begin
+            full_log_trial(3, delay % 2 == 0, delay, taken_edge, request_edge, lost);
+            if (lost != 0) restart_lost_count();
+            if (taken_edge < 0 || request_edge < 0) continue;
+            if (lost == 0 && taken_edge - request_edge > last_before) last_before = taken_edge - request_edge;
+            if (lost == 1 && taken_edge - request_edge < first_after) first_after = taken_edge - request_edge;
+            if (taken_edge - request_edge > latest) latest = taken_edge - request_edge;
+        end
+        $display("stray beats into a full log, in edges from the first log request: counted before the start up to %0d, in the new replay from %0d, latest taken %0d",
+                 last_before, first_after, latest);
+
+        // Beats taken later are never counted in an earlier replay. A drop one edge after one that was counted
+        // before the start falls on the start edge itself, given the same delay from handshake to drop.
+        if (last_before >= first_after)
+            report_error($sformatf("a stray beat taken %0d edges from the first log request was counted before the start, one taken at %0d in the new replay",
+                                   last_before, first_after));
+        else if (first_after != last_before + 1 || latest < 2)
+            report_error($sformatf("full-log start case not reached: counted before the start up to %0d, in the new replay from %0d, latest taken %0d, in edges from the first log request",
+                                   last_before, first_after, latest));
+
+        // Held entries
+        for (int i = 0; i < 256; i++) begin
+            read_divergence(entry);
+            if (entry[20:18] != CAUSE_READ_DATA || entry[17:16] != 2'd1)
+                report_error($sformatf("entry %0d of the full log reads %s, expected a read data mismatch of port 1",
+                                       i, divergence_text(entry)));
+            void'(model.divergence_read(entry));
+        end
+        expect_reg(REG_DIV_STATUS, 32'h0, "DIV_STATUS after draining the full log");
+        if (model.divergence_unmatched() != trials) begin
+            report_error($sformatf("%0d mismatches unread after draining the full log, expected the %0d stray beats",
+                                   model.divergence_unmatched(), trials));
+            model.report_unmatched(4);
+        end
+        model.forget_unmatched();
     endtask
 
     // The only fault of a replay is on the last beat of its last response, held 100 cycles past the rest
@@ -2327,6 +2453,7 @@ module tb_samburu_rpe;
     event run_last_response;
     event run_pclk_hold;
     event run_core_reset_read;
+    event run_full_log_start;
     event test_finished;
 
     initial begin @(run_workload); test_workload(); ->test_finished; end
@@ -2349,12 +2476,13 @@ module tb_samburu_rpe;
     end
     initial begin @(run_random); test_random(); ->test_finished; end
     initial begin @(run_peak); test_peak(); ->test_finished; end
-    initial begin @(run_busy_write); test_busy_write(); ->test_finished; end
+    initial begin @(run_busy_write); test_busy_write(); restart(); test_full_log_start(); ->test_finished; end
     initial begin @(run_idle_response); test_idle_response(); ->test_finished; end
     initial begin @(run_start_response); test_start_response(); ->test_finished; end
     initial begin @(run_last_response); test_last_response(); ->test_finished; end
     initial begin @(run_pclk_hold); test_pclk_hold(); ->test_finished; end
     initial begin @(run_core_reset_read); test_core_reset_read(); ->test_finished; end
+    initial begin @(run_full_log_start); test_full_log_start(); ->test_finished; end
 
     // Log entries requested
     always @(posedge core_clk)
@@ -2420,6 +2548,7 @@ module tb_samburu_rpe;
             "last_response": ->run_last_response;
             "pclk_hold": ->run_pclk_hold;
             "core_reset_read": ->run_core_reset_read;
+            "full_log_start": ->run_full_log_start;
             default: begin
                 report_error($sformatf("unknown test %s", test_name));
                 ->test_finished;
