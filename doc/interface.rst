@@ -455,6 +455,17 @@ against the log, so "every run" names the model's own checks.
      - div_overflow (entries held and lost against the mismatches after
        every replay, and one read of a full log followed by a mismatch that
        is stored and one that is lost)
+   * - A response beat to a port with nothing outstanding, in the cycles
+       around CTRL.start
+     - The beat is taken and gives one cause 4 entry, which sets
+       STATUS.mismatch. With the log full it is counted in DIV_STATUS.lost:
+       in the count of the replay before when it is dropped before the
+       start, which CTRL.start then restarts, and in the new count when it
+       is dropped at the start edge or later. STATUS.div_overflow is set
+       either way.
+     - div_overflow (a B or R beat offered at each of 48 edges after the
+       CTRL.start setup edge), busy_write (the same into a full log, 16
+       edges)
    * - APB write to LOG_BASE or LOG_WORDS while a replay runs
      - Reads back at once and takes effect at the next CTRL.start. The
        replay in progress keeps its own values.

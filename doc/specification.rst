@@ -1472,7 +1472,10 @@ print.
        while software drains, and RRESP mismatches beside data mismatches.
        After a restart, three B and three R beats with random IDs on every
        port, one at a time, with the engine idle after reset and after a
-       replay, each giving one cause 4 entry. After another, twelve
+       replay, each giving one cause 4 entry. Then 96 replays of two
+       records, each with one stray B or R beat on a port without a record,
+       offered 0 to 47 edges after the CTRL.start setup edge, each giving
+       exactly one cause 4 entry and STATUS.mismatch. After another, twelve
        replays of 2 to 8 records whose last B or R beat is held until 100
        cycles after every other record and then sent with a wrong BRESP or
        one wrong byte, each giving exactly one entry.
@@ -1489,8 +1492,13 @@ print.
    * - busy_write, seed 12
      - LOG_WORDS written with half and then twice its value while a replay
        of 200 records runs. The replay must end with the value it started
-       with.
-     - none
+       with. After a restart, the log filled with 256 entries and 16
+       replays, each with one stray beat offered 0 to 15 edges after the
+       CTRL.start setup edge, whose entry meets the full log. Each drop sets
+       STATUS.div_overflow and is counted once, in the replay before the
+       start or in the new one from the start edge on.
+     - stray beats taken from 9 edges before to 2 after the first log
+       request
 
 Dependent reads reach 0.916 address handshakes a cycle rather than one. The
 bench requires 0.9, and the lost cycles have not been traced yet.
