@@ -12,8 +12,8 @@
 #
 # Clear pins. Each gate pin where the old clear entered a changed register's logic goes
 # to the core reset or its inverse, in groups of at most eight pins near each other.
-# Each group gets a BUFx2 at its centre, fed from the nearest net that carries the same
-# function, so that no existing net gains more than a few loads.
+# Each group gets a BUFx2 at its centre, fed from the net of the same function with a
+# pin nearest to it, so that no existing net gains more than a few loads or much length.
 # Lost count. The term replay_start & reset_n & lose (lose = accept & full & !pop) is
 # ORed into the D pins of div_lost[0] and div_overflow.
 
@@ -97,21 +97,22 @@ proc centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-# the net of a kind whose driver is nearest to (x, y)
+# the net of a kind with a pin nearest to (x, y), so that the new load lengthens it least
 proc nearest_source {kind x y} {
     set best ""
     set best_distance 0
     foreach name [dict get $::sources $kind] {
         set net [find_net $name]
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
+        if {[$net getFirstOutput] eq "NULL"} {
             error "eco: source net $name has no driving cell"
         }
-        lassign [centre [$driver getInst]] dx dy
-        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
+        foreach iterm [$net getITerms] {
+            lassign [centre [$iterm getInst]] px py
+            set distance [expr {abs($px - $x) + abs($py - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
         }
     }
     return $best

@@ -213,6 +213,22 @@ if {[file exists $access_file]} {
             error "slew route: pin $name of $access_file is not a connected pin of the database"
         }
         reroute_net [$iterm getNet] "$name had no access point in an earlier attempt"
+        # The router rips up kept wires beside its markers in later rounds and then finds
+        # no access point for their pins: in r31 each attempt stopped on the SI pin of the
+        # next flop up the same column. So the nets of every cell within 3 um go too.
+        set box [[$iterm getInst] getBBox]
+        set reach [expr {3 * $dbu}]
+        foreach inst [$block getInsts] {
+            set other [$inst getBBox]
+            if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach
+                    || [$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} continue
+            foreach other_iterm [$inst getITerms] {
+                set net [$other_iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                    reroute_net $net "a pin within 3 um of $name"
+                }
+            }
+        }
     }
     close $in
 }
