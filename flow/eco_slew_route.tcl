@@ -215,10 +215,12 @@ if {[file exists $access_file]} {
         reroute_net [$iterm getNet] "$name had no access point in an earlier attempt"
         # The router rips up kept wires beside its markers in later rounds and then finds
         # no access point for their pins: in r31 each attempt stopped on the SI pin of the
-        # next flop up the same column. So the nets of every cell within 3 um go too.
+        # next flop up the same column. So the nets of every standard cell within 3 um go
+        # too.
         set box [[$iterm getInst] getBBox]
         set reach [expr {3 * $dbu}]
         foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getType] ne "CORE"} continue
             set other [$inst getBBox]
             if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach
                     || [$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} continue
