@@ -11,8 +11,10 @@
 # FLOW_CORNERS="slow fast".
 #
 # Clear pins. Each gate pin where the old clear entered a changed register's logic goes
-# to the core reset or its inverse, in groups of at most eight pins near each other.
-# Each group gets a BUFx2 at its centre, fed from the net of the same function with a
+# to the core reset or its inverse, in groups of at most eight pins within 20 um of the
+# group's first pin. (In r31's third try, groups of the eight nearest pins at any
+# distance left 9 pins over the slew limit behind one BUFx2.) Each group gets a BUFx4 at
+# its centre, fed from the net of the same function with a
 # pin nearest to it, so that no existing net gains more than a few loads or much length.
 # Lost count. The term replay_start & reset_n & lose (lose = accept & full & !pop) is
 # ORed into the D pins of div_lost[0] and div_overflow.
@@ -159,6 +161,7 @@ foreach kind {reset_n reset} {
         }
     }
     set group_index 0
+    set group_reach [expr {20 * $dbu}]
     while {[llength $left] > 0} {
         set left [lsort -integer -index 2 $left]
         lassign [lindex $left 0] - - sx sy
@@ -166,8 +169,16 @@ foreach kind {reset_n reset} {
             lassign $item inst pin x y
             list $inst $pin $x $y [expr {abs($x - $sx) + abs($y - $sy)}]
         }]]
-        set members [lrange $by_distance 0 7]
-        set left [lmap item [lrange $by_distance 8 end] {lrange $item 0 3}]
+        set members {}
+        set others {}
+        foreach item $by_distance {
+            if {[llength $members] < 8 && [lindex $item 4] <= $group_reach} {
+                lappend members $item
+            } else {
+                lappend others [lrange $item 0 3]
+            }
+        }
+        set left $others
         set cx 0
         set cy 0
         foreach item $members {
@@ -177,7 +188,7 @@ foreach kind {reset_n reset} {
         set cx [expr {$cx / [llength $members]}]
         set cy [expr {$cy / [llength $members]}]
         set name eco_${kind}_$group_index
-        set buffer [add_cell $name BUFx2_ASAP7_75t_R $cx $cy]
+        set buffer [add_cell $name BUFx4_ASAP7_75t_R $cx $cy]
         set source [nearest_source $kind $cx $cy]
         connect $buffer A $source
         set group_net [odb::dbNet_create $block ${name}_net]
@@ -186,8 +197,13 @@ foreach kind {reset_n reset} {
             lassign $item inst pin
             connect $inst $pin $group_net
         }
-        puts [format "eco: %s at (%.1f, %.1f) um from %s drives %d pins" $name \
-            [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] [$source getName] [llength $members]]
+        set spread 0
+        foreach item $members {
+            set spread [expr {max($spread, abs([lindex $item 2] - $cx) + abs([lindex $item 3] - $cy))}]
+        }
+        puts [format "eco: %s at (%.1f, %.1f) um from %s drives %d pins within %.1f um" $name \
+            [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] [$source getName] [llength $members] \
+            [expr {$spread / double($dbu)}]]
         incr group_index
     }
 }
