@@ -21,7 +21,8 @@ after r08, before the closure runs r09 to r11. Rows L1 to L13 come from a
 review of the revised clock section (leaf trees of planned depth), made from
 the requirements and that section alone after the trials of r23 and before
 the change landed. Row N21 is the lack of spare cells for a metal-only fix, N22 the
-optimism of the Liberty model, and N23 the slew stage's route on the repaired RTL.
+optimism of the Liberty model, N23 the slew stage's route on the repaired RTL, and N24 the beats taken
+around replay_start.
 
 Bench runs are named by their +test name (Verification, Testbench runs, in
 samburu-rpe specification), unit testbenches and Murphi models by file name,
@@ -912,6 +913,22 @@ WINDOW_DEPTH 512.
      - Open: r30 (e7b86bb) passed every group but routing, which failed
        on the router's one last marker, an M3 spacing violation to VDD's
        via stack (runs/r30_signoff.rst)
+   * - N24
+     - serious
+     - A response beat that a port took in the cycles up to replay_start
+       gave no entry and no lost count: the port's response capture and the
+       compare lane took replay_start in their clear, and dropped a taken
+       beat or a pending entry with it. An entry dropped by a full log at
+       the edge of replay_start was counted in a count that the same edge
+       cleared.
+     - The response capture and the lane take the core reset alone, and the
+       lost count restarts from the entry dropped at the start edge
+       (946a742). The layout takes the change as a functional ECO of the
+       routed slew stage of 1d081c8 (flow/eco_function.tcl).
+     - div_overflow (a stray beat offered at each of 48 edges after
+       CTRL.start), busy_write (the same into a full log); r31
+       (runs/r31_function_eco.rst)
+     - Fixed in the RTL and the bench; layout in r31
 
 The review also checked these without finding a fault: the 30% notch and the
 macro area, pin counts against edge lengths, the enable hop to the regional

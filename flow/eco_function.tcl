@@ -13,9 +13,11 @@
 # Clear pins. Each gate pin where the old clear entered a changed register's logic goes
 # to the core reset or its inverse, in groups of at most eight pins within 20 um of the
 # group's first pin. (In r31's third try, groups of the eight nearest pins at any
-# distance left 9 pins over the slew limit behind one BUFx2.) Each group gets a BUFx4 at
-# its centre, fed from the net of the same function with a
-# pin nearest to it, so that no existing net gains more than a few loads or much length.
+# distance left 9 pins over the slew limit behind one BUFx2.) Each group gets a BUFx4,
+# or an INVx4 for the inverse, at its centre, fed from the reset net with a pin nearest
+# to it, so that no existing net gains more than a few loads or much length. (The six
+# nets of the inverse lie far apart: in the fourth try two of its group buffers left
+# their source net, behind wire3657, over the slew limit.)
 # Lost count. The term replay_start & reset_n & lose (lose = accept & full & !pop) is
 # ORed into the D pins of div_lost[0] and div_overflow.
 
@@ -188,8 +190,8 @@ foreach kind {reset_n reset} {
         set cx [expr {$cx / [llength $members]}]
         set cy [expr {$cy / [llength $members]}]
         set name eco_${kind}_$group_index
-        set buffer [add_cell $name BUFx4_ASAP7_75t_R $cx $cy]
-        set source [nearest_source $kind $cx $cy]
+        set buffer [add_cell $name [dict get {reset_n BUFx4_ASAP7_75t_R reset INVx4_ASAP7_75t_R} $kind] $cx $cy]
+        set source [nearest_source reset_n $cx $cy]
         connect $buffer A $source
         set group_net [odb::dbNet_create $block ${name}_net]
         connect $buffer Y $group_net
