@@ -15,9 +15,10 @@
 # group's first pin. (In r31's third try, groups of the eight nearest pins at any
 # distance left 9 pins over the slew limit behind one BUFx2.) Each group gets a BUFx4,
 # or an INVx4 for the inverse, at its centre, fed from the reset net with a pin nearest
-# to it, so that no existing net gains more than a few loads or much length. (The six
-# nets of the inverse lie far apart: in the fourth try two of its group buffers left
-# their source net, behind wire3657, over the slew limit.)
+# to it, and no reset net feeds more than two new cells. (The six nets of the inverse
+# lie far apart: in the fourth try two of its group buffers left their source net,
+# behind wire3657, over the slew limit. In the fifth, seven group buffers on one reset
+# net behind a BUFx2 left 11 pins over it.)
 # Lost count. The term replay_start & reset_n & lose (lose = accept & full & !pop) is
 # ORed into the D pins of div_lost[0] and div_overflow.
 
@@ -101,11 +102,14 @@ proc centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-# the net of a kind with a pin nearest to (x, y), so that the new load lengthens it least
+# the net of a kind with a pin nearest to (x, y), so that the new load lengthens it least,
+# among those that feed fewer than two new cells
+set source_loads [dict create]
 proc nearest_source {kind x y} {
     set best ""
     set best_distance 0
     foreach name [dict get $::sources $kind] {
+        if {[dict exists $::source_loads $name] && [dict get $::source_loads $name] >= 2} continue
         set net [find_net $name]
         if {[$net getFirstOutput] eq "NULL"} {
             error "eco: source net $name has no driving cell"
@@ -119,6 +123,10 @@ proc nearest_source {kind x y} {
             }
         }
     }
+    if {$best eq ""} {
+        error "eco: every $kind net feeds two new cells already"
+    }
+    dict incr ::source_loads [$best getName]
     return $best
 }
 set new_cells 0
