@@ -19,33 +19,35 @@ empty north-east corner.
 
 ## Status
 
-**The RTL changed after r22, so the present RTL is not yet signed off.**
-Four faults were repaired in 680024e: divergence entries lost while the
-merge's clock was stopped, a replay that never ended after a LOG_WORDS write
-(busy_write), an APB access held through a pclk reset carried out twice, and
-APB read data cleared by a core reset. Each has its own part of the
-testbench, which failed on the RTL before and passes now, and busy_write is
-again one of the twelve sign-off runs.
+**The present RTL is not yet signed off.** Four faults were repaired in
+680024e (issue 26: divergence entries lost while the merge's clock was
+stopped, busy_write, an APB access held through a pclk reset carried out
+twice, APB read data cleared by a core reset), and one more in 946a742: a
+response beat that a port took in the cycles up to replay_start was dropped
+with its entry, and an entry dropped by a full log at the start edge was
+counted nowhere (design review N24). Each fault has its own part of the
+testbench, which failed on the RTL before and passes now.
 
-r26, one clean make of the repaired RTL, stopped in the routed slew stage on
-DRT-1231, a pin without an access point (runs/r26_rtl_repairs.rst). The
-slew stage's route now takes the wires off the nets of such pins and runs
-again (scripts/route_attempts.sh), and routes the hold route's leftover
-markers again with the nets beside them (runs/r28_slew_route.rst). r29, the
-make signoff of 0f74e1e in r26's build, resumed from the slew stage (the
-RTL and every earlier stage's inputs unchanged), routed that stage to 0
-markers and gave **SIGNOFF FAIL** on routing alone: 28 groups passed, and
-sign-off's routing rules found 4 M6 spacing violations between two nets
-routed again beside the marker and the kept wires of a clock-trunk net
-(runs/r29_signoff.rst, picture runs/r29_routed.png). From r29: setup
-+3.0 ps at SS, hold +6.5 ps at FF, IR drop 1.77%, port skew 44.6 ps, lvs,
-drc and electrical pass. e7b86bb routes such trunk nets again too. r30,
-the same make of e7b86bb, cleared those four and gave **SIGNOFF FAIL** on
-routing alone again: the slew route ended at one marker, an M3 spacing
-violation of one net to a VDD via stack at (98.819, 125.010) um, and every
-other group passed with r29's figures (setup +3.0 ps, hold +6.4 ps at FF;
-runs/r30_signoff.rst, picture runs/r30_routed.png). The targets table below
-keeps r22's figures, of the RTL before the repairs, unless a row names r29.
+The repaired RTL is laid out once, as a functional ECO of the routed slew
+stage of 1d081c8 (RTL of 680024e, stages of r26 and r30), in run r31
+(runs/r31_function_eco.rst). `make` builds that base in a worktree of
+1d081c8 with the base's own make, and flow/eco_function.tcl makes the RTL
+change in its netlist: 152 registers lose replay_start from their clear
+(found by comparing the synthesized netlists of both RTLs) and the lost count
+takes a new term. The ECO route runs beside the kept wires and takes up to
+two passes on its own leftover markers. On the ECO of r31's fourth try
+(ebe0f94), sign-off's equiv (6 of 6), rtl (6 of 6), structure and gatesim
+(24 of 24) passed; that try still left 2 pins over the slew limit on a reset
+net that feeds the ECO's new buffers. The fifth and sixth tries fed those
+buffers differently and left 20 and 23 pins over it (signoff/pending); the
+sixth (ab04a40) routed to 0 markers and reached setup +13.0 ps at SS and hold
++0.8 ps at FF after the flavour stage, on the flow's own extraction.
+
+Before the ECO, r26 to r30 laid out the repaired RTL of issue 26 from
+synthesis. r29 and r30 gave **SIGNOFF FAIL** on routing alone (4 M6
+spacing violations beside a kept trunk net in r29, one M3 spacing violation
+to a VDD via stack at (98.8, 125.0) um in r30). r31's ECO route cleared that
+marker (runs/r29_signoff.rst, runs/r30_signoff.rst).
 
 r22 gave **SIGNOFF PASS** for the RTL before the repairs from one clean
 `make signoff` of commit ac28ffa (r22, runs/r22_clean_make.rst): 29 checks
@@ -82,12 +84,13 @@ Open, with the cause (signoff/pending) and the runs:
 | Insertion | 358.9 ps (r29, extracted; r27: 358.0 ps, r22: 455.3 ps) | the 79 flops clocked from the trunk itself, at 13 to 18 levels; every region's latest sink is within 345.4 ps; four attempts recorded (regions, gate clones, SRAM buffers, planned leaf trees) |
 | Liberty model | up to 9.1 ps optimistic at SS (target inputs' hold), 1.4 ps at FF (r24, was 51.3 ps and 75.7 ps in r22's model); in r29 up to 9.27 ps at SS (scan inputs' hold) and 3.05 ps at FF | the chip's driving cell sees a model pin as one lumped capacitance; the read-back now fails on it, so `make handoff-check` fails |
 | Skew | 69.9 ps, met in r29 (r22: 106.5 ps) | not yet met in a run that signed off, since r29 failed sign-off's routing |
-| Slew route | r30: one router marker left, an M3 spacing violation to a VDD via stack, sign-off's only failure (r29: 0 markers, reached in the last round) | the via stacks under each M5 strap pair leave two M3 tracks across each rail, and the cells' pins there sit in that column; next: a marker pass on the routed slew database until no marker is left, or keeping those pins out of the column. The cause of DRT-1231 inside the router is not known |
+| Slew route | r31: 0 markers in every finished try of the ECO route, r30's last marker cleared; DRT-1231 still stops the first attempt in most tries | the route now routes again every net of the standard cells within 3 um of a pin without an access point, and the second attempt then finishes; the cause of DRT-1231 inside the router is not known |
+| Slew on the ECO's reset feeds | r31: 2 pins over 0.32 ns after the flavour stage in try 4, 23 in try 6 | the reset nets that feed the ECO's group buffers are routed again whole and reach far; three feeds tried; next: upsize their drivers, or a reset tree of the ECO's own |
 
-Weaknesses: setup at SS is +3.0 ps in r29 (+14.1 ps in r22); r29's slew
-route reached 0 markers only in its 32nd and last round, on the hold route's
-own short; the trunk balance stops on the port-register guard (r22: after
-one swap).
+Weaknesses: setup at SS is +3.0 ps in r29 (+14.1 ps in r22); the trunk
+balance stops on the port-register guard (r22: after one swap); the new bench
+parts sweep one stray beat per replay at a fixed pclk phase, and the full-log
+part only port 3 (runs/r31_function_eco.rst).
 
 Setup at global route on the new trees is -34.7 ps in r23 and -68.5 ps in
 r26, against r22's -16.2 ps; the hold ECO's setup sizing brings it to +3.0
@@ -168,6 +171,7 @@ placed database and the floorplan rule check. Other targets:
 | `make scan-stitch`, `make scan-shift` | scan chains by placement, and a shift through all nine |
 | `make clock-trunk`, `make clock-tree`, `make clock-report` | trunk, leaf trees, and the clock figures against their targets |
 | `make route` | timing repair at both corners, global and detailed routing, the hold ECO, the routed slew stage, the flavour stage, final database and GDS |
+| `make layout-base`, `make function` | the routed slew stage of the layout base (LAYOUT_BASE), and the functional ECO of this RTL on it (flow/eco_function.tcl) |
 | `make handoff` | GDS, abstract LEF, netlist, SPEF, SDC of both modes and a Liberty model a corner |
 | `make signoff` | everything from the sources, then `signoff run` with every check and the own checks (scripts/own_checks.sh) |
 | `make trunk-report`, `make gate-checks` | trunk figures at SS and FF from the final database, and the clock-gating checks of the six gates in both modes |
@@ -176,6 +180,15 @@ placed database and the floorplan rule check. Other targets:
 
 Build products go to `build/`, which is not committed. A stage's database is
 kept there and a stage is redone only when the content of its inputs changes.
+
+The layout is a functional ECO of an earlier commit's routed layout. mk/route.mk
+names that commit in LAYOUT_BASE (1d081c8, whose RTL is 680024e's) and checks
+it out as a git worktree in build/layout_base (LAYOUT_BASE_TREE), where the
+base's own make builds it to the slew stage. The ECO stage 5_4_function then
+reads the base's routed database and this tree's synthesized netlist, and the
+flavour stage reads the ECO's route. The flow's own stages through 5_4_slew
+run from this tree's RTL only with `LAYOUT_BASE=` (empty), which makes a new
+layout; r26 to r30 ran that way.
 
 ## Hand-off views
 
