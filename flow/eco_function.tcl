@@ -14,11 +14,11 @@
 # to the core reset or its inverse, in groups of at most eight pins within 20 um of the
 # group's first pin. (In r31's third try, groups of the eight nearest pins at any
 # distance left 9 pins over the slew limit behind one BUFx2.) Each group gets a BUFx4,
-# or an INVx4 for the inverse, at its centre, fed from the reset net with a pin nearest
-# to it, and no reset net feeds more than two new cells. (The six nets of the inverse
-# lie far apart: in the fourth try two of its group buffers left their source net,
-# behind wire3657, over the slew limit. In the fifth, seven group buffers on one reset
-# net behind a BUFx2 left 11 pins over it.)
+# or an INVx4 for the inverse, at its centre. Groups near each other share a BUFx4 hub,
+# fed from the reset net with a pin nearest to it, and no reset net feeds more than two
+# hubs. (Fed straight from the reset nets, the group buffers left those nets over the
+# slew limit: in the fourth try two pins on net3656 behind wire3657, in the sixth 23,
+# 13 of them on _099886_ behind a BUFx2, each reset net being routed again whole.)
 # Lost count. The term replay_start & reset_n & lose (lose = accept & full & !pop) is
 # ORed into the D pins of div_lost[0] and div_overflow.
 
@@ -161,6 +161,7 @@ foreach edit $pin_edits {
     }
     dict set old_nets $inst_name/$pin [[$iterm getNet] getName]
 }
+set groups {}
 foreach kind {reset_n reset} {
     set left {}
     foreach edit $pin_edits {
@@ -197,25 +198,64 @@ foreach kind {reset_n reset} {
         }
         set cx [expr {$cx / [llength $members]}]
         set cy [expr {$cy / [llength $members]}]
-        set name eco_${kind}_$group_index
-        set buffer [add_cell $name [dict get {reset_n BUFx4_ASAP7_75t_R reset INVx4_ASAP7_75t_R} $kind] $cx $cy]
-        set source [nearest_source reset_n $cx $cy]
-        connect $buffer A $source
-        set group_net [odb::dbNet_create $block ${name}_net]
-        connect $buffer Y $group_net
-        foreach item $members {
-            lassign $item inst pin
-            connect $inst $pin $group_net
-        }
-        set spread 0
-        foreach item $members {
-            set spread [expr {max($spread, abs([lindex $item 2] - $cx) + abs([lindex $item 3] - $cy))}]
-        }
-        puts [format "eco: %s at (%.1f, %.1f) um from %s drives %d pins within %.1f um" $name \
-            [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] [$source getName] [llength $members] \
-            [expr {$spread / double($dbu)}]]
+        lappend groups [list eco_${kind}_$group_index $kind $cx $cy $members]
         incr group_index
     }
+}
+
+# hubs
+# The groups near each other, at most six within 60 um of the first, share a BUFx4 hub,
+# so that each reset net gains a load only near its own pins and the longer runs are
+# driven by the hubs.
+set hub_reach [expr {60 * $dbu}]
+set hub_index 0
+set left [lsort -integer -index 2 $groups]
+while {[llength $left] > 0} {
+    lassign [lindex $left 0] - - sx sy
+    set hub_groups {}
+    set others {}
+    foreach group [lsort -integer -index 5 [lmap group $left {
+        lassign $group - - x y
+        list {*}$group [expr {abs($x - $sx) + abs($y - $sy)}]
+    }]] {
+        if {[llength $hub_groups] < 6 && [lindex $group 5] <= $hub_reach} {
+            lappend hub_groups [lrange $group 0 4]
+        } else {
+            lappend others [lrange $group 0 4]
+        }
+    }
+    set left [lsort -integer -index 2 $others]
+    set hx 0
+    set hy 0
+    foreach group $hub_groups {
+        incr hx [lindex $group 2]
+        incr hy [lindex $group 3]
+    }
+    set hx [expr {$hx / [llength $hub_groups]}]
+    set hy [expr {$hy / [llength $hub_groups]}]
+    set hub [add_cell eco_reset_hub_$hub_index BUFx4_ASAP7_75t_R $hx $hy]
+    set source [nearest_source reset_n $hx $hy]
+    connect $hub A $source
+    set hub_net [odb::dbNet_create $block eco_reset_hub_${hub_index}_net]
+    connect $hub Y $hub_net
+    puts [format "eco: eco_reset_hub_%d at (%.1f, %.1f) um from %s feeds %d groups" $hub_index \
+        [expr {$hx / double($dbu)}] [expr {$hy / double($dbu)}] [$source getName] [llength $hub_groups]]
+    foreach group $hub_groups {
+        lassign $group name kind cx cy members
+        set buffer [add_cell $name [dict get {reset_n BUFx4_ASAP7_75t_R reset INVx4_ASAP7_75t_R} $kind] $cx $cy]
+        connect $buffer A $hub_net
+        set group_net [odb::dbNet_create $block ${name}_net]
+        connect $buffer Y $group_net
+        set spread 0
+        foreach item $members {
+            lassign $item inst pin x y
+            connect $inst $pin $group_net
+            set spread [expr {max($spread, abs($x - $cx) + abs($y - $cy))}]
+        }
+        puts [format "eco: %s at (%.1f, %.1f) um drives %d pins within %.1f um" $name \
+            [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] [llength $members] [expr {$spread / double($dbu)}]]
+    }
+    incr hub_index
 }
 
 # lost count
