@@ -137,9 +137,11 @@ _099886_ (behind _156464_, a BUFx2) fed a group at (82.8, 98.8) um and one at
 (75.3, 275.1) um, and 13 of its pins ended over the limit. Three feeds were
 tried: groups within 20 um behind a BUFx4 (try 4), an INVx4 from the nearest
 reset net for the inverse (try 5), and at most two new cells a reset net
-(try 6). The miss is in signoff/pending. The next step is to upsize the
-drivers of the reset nets that take new loads, or to give the groups a tree
-of their own from the reset synchroniser.
+(try 6). The miss is in signoff/pending. 1684309 puts BUFx4 hubs between
+the reset nets and the groups (at most six groups within 60 um a hub), so
+that each reset net gains at most two loads near its own pins; only the ECO's
+first session of it has run (7 hubs, 40 new cells, 131 changed nets), not its
+route.
 
 Timing on the extracted route of try 6: setup -13.3 ps at SS before the
 flavour stage and +13.0 ps after its 15 setup swaps; hold +0.8 ps at FF.

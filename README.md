@@ -85,7 +85,7 @@ Open, with the cause (signoff/pending) and the runs:
 | Liberty model | up to 9.1 ps optimistic at SS (target inputs' hold), 1.4 ps at FF (r24, was 51.3 ps and 75.7 ps in r22's model); in r29 up to 9.27 ps at SS (scan inputs' hold) and 3.05 ps at FF | the chip's driving cell sees a model pin as one lumped capacitance; the read-back now fails on it, so `make handoff-check` fails |
 | Skew | 69.9 ps, met in r29 (r22: 106.5 ps) | not yet met in a run that signed off, since r29 failed sign-off's routing |
 | Slew route | r31: 0 markers in every finished try of the ECO route, r30's last marker cleared; DRT-1231 still stops the first attempt in most tries | the route now routes again every net of the standard cells within 3 um of a pin without an access point, and the second attempt then finishes; the cause of DRT-1231 inside the router is not known |
-| Slew on the ECO's reset feeds | r31: 2 pins over 0.32 ns after the flavour stage in try 4, 23 in try 6 | the reset nets that feed the ECO's group buffers are routed again whole and reach far; three feeds tried; next: upsize their drivers, or a reset tree of the ECO's own |
+| Slew on the ECO's reset feeds | r31: 2 pins over 0.32 ns after the flavour stage in try 4, 23 in try 6 | the reset nets that feed the ECO's group buffers are routed again whole and reach far; three feeds tried; next: route and sign off the hub feed of 1684309 (BUFx4 hubs between the reset nets and the groups), of which only the ECO's first session has run |
 
 Weaknesses: setup at SS is +3.0 ps in r29 (+14.1 ps in r22); the trunk
 balance stops on the port-register guard (r22: after one swap); the new bench
