@@ -61,7 +61,7 @@ ci:
 # the sign-off command with every check, and the project's own checks. Both run to the
 # end; the target fails if either does.
 own-checks: handoff
-	bash scripts/own_checks.sh $(abspath $(FLOW_BUILD)) build/own_checks $(THREADS)
+	bash scripts/own_checks.sh $(abspath $(FLOW_BUILD)) build/own_checks $(THREADS) $(scan_chains)
 
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from this run, after a change that
 # moves the main figures ('signoff help project', record).
@@ -69,7 +69,7 @@ SIGNOFF_RECORD ?=
 signoff: handoff bumps-check
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_RECORD) --out build/signoff || status=1; \
-	bash scripts/own_checks.sh $(abspath $(FLOW_BUILD)) build/own_checks $(THREADS) || status=1; \
+	bash scripts/own_checks.sh $(abspath $(FLOW_BUILD)) build/own_checks $(THREADS) $(scan_chains) || status=1; \
 	$(MAKE) --no-print-directory trunk-report FLOW_THREADS=$(THREADS) || status=1; \
 	$(MAKE) --no-print-directory handoff-check FLOW_THREADS=$(THREADS) || status=1; \
 	exit $$status

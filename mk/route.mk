@@ -79,6 +79,8 @@ LAYOUT_BASE_TREE ?= build/layout_base
 base_tree := $(abspath $(LAYOUT_BASE_TREE))
 base_build := $(base_tree)/build/flow
 flavour_input := $(if $(LAYOUT_BASE),5_4_function,5_4_slew)
+# the scan chains are the base's, which the ECO does not touch
+scan_chains := $(if $(LAYOUT_BASE),$(base_tree)/build/scan,build/scan)/scan_chains.rpt
 
 .PHONY: layout-base function
 layout-base: $(base_build)/5_4_slew.odb

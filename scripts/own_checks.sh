@@ -2,11 +2,12 @@
 # The project's own checks on the final database: what the sign-off command does not
 # measure. Each runs, whatever the others gave, and the script exits non-zero if any
 # missed its target or could not run.
-# Usage: own_checks.sh FLOW_BUILD OUT_DIR THREADS
+# Usage: own_checks.sh FLOW_BUILD OUT_DIR THREADS [SCAN_CHAINS]
 set -uo pipefail
 flow=$1
 out=$2
 threads=${3:-6}
+chains=${4:-build/scan/scan_chains.rpt}
 mkdir -p "$out"
 summary=$out/summary.txt
 : > "$summary"
@@ -31,7 +32,7 @@ run floorplan env CHECK_DB="$flow/6_final.odb" openroad -no_init -no_splash -exi
 # SLVT share
 run slvt_share env CELL_DB="$flow/6_final.odb" openroad -no_init -no_splash -exit scripts/cell_report.tcl
 # a shift through every chain of the final netlist
-run scan_shift env SCAN_THREADS="$threads" scripts/scan_shift.sh "$flow/6_final.v" build/scan/scan_chains.rpt "$out/shift"
+run scan_shift env SCAN_THREADS="$threads" scripts/scan_shift.sh "$flow/6_final.v" "$chains" "$out/shift"
 # no control output unknown after reset, four-state
 run reset_xcheck make --no-print-directory xcheck
 
