@@ -928,7 +928,8 @@ WINDOW_DEPTH 512.
      - div_overflow (a stray beat offered at each of 48 edges after
        CTRL.start), busy_write (the same into a full log); r31
        (runs/r31_function_eco.rst)
-     - Fixed in the RTL and the bench; layout in r31
+     - Fixed in the RTL and the bench. r31's layout: SIGNOFF OPEN, open on
+       the slew of the reset nets that feed the ECO's new buffers
 
 The review also checked these without finding a fault: the 30% notch and the
 macro area, pin counts against edge lengths, the enable hop to the regional

@@ -157,3 +157,49 @@ build/signoff_eco_check``::
 
 Tries 5 and 6 change only the feeds of the group buffers, from the same
 reset function, so their registers and clears are those of try 4.
+
+Sign-off of try 6
+-----------------
+
+Try 6 went on through the flavour stage (15 setup swaps, one hold swap; trunk
+spread 13.8 ps), the final stage and the hand-off views, and ``signoff run
+signoff/samburu_rpe.toml -j 12 --record --out build/signoff``::
+
+    OPEN  electrical   7 of 13 items passed, 1821 s
+            fail slew/func/SS: 23 pins over; worst eco_reset_2/A 0.6218 ns (at most 0.32), eco_reset_n_13/A 0.596 ns (at most 0.32) [open: ...]
+            fail slew/func/FF: 9 pins over; worst eco_reset_2/A 0.5651 ns (at most 0.32), eco_reset_3/A 0.5081 ns (at most 0.32) [open: ...]
+    PASS  routing      5 of 5 items passed, 4390 s
+    figures: ... cell_area_um2=17855 wire_length_um=1.097e+06 power_mw=99.518 period_ns=1.25 setup_slack_ns=0.013521 hold_slack_ns=0.006271 ...
+    SIGNOFF OPEN samburu_rpe (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, levels, faults, record
+
+Every other group passed: bench 16 of 16, gatesim 24 of 24, mutants,
+coverage, equiv 6 of 6, rtl 6 of 6, structure, crossings, drc 3 of 3, lvs 7
+of 7, routing 5 of 5 (0 opens, 0 shorts, 0 rule violations), slack 42 of 42,
+clocks 16 of 16, ir, power and the rest. From report.json: setup +13.5 ps at
+SS, hold +6.3 ps at FF, IR drop 1.59% (VDD) and 1.77% (VSS), port skew 44.1
+ps at SS, clock slew 56.8 ps at TT, power 99.5 mW, cell area 17,855 um2. The
+slew items fail only on the pins of signoff/pending's row, all on the reset
+nets that feed the ECO's group buffers, so the verdict is OPEN, not signed
+off. The runs/signoff.csv that the run wrote was not committed.
+
+Own checks (scripts/own_checks.sh): floorplan, SLVT share and the reset
+check met. The clock report at SS misses insertion only::
+
+    trunk            79       0   13-18      298.5      349.1      357.8       59.3  MISSED
+    trunk spread (ps)                          13.9    <= 25.0  met
+    insertion, flops and SRAMs (ps)           357.8   <= 350.0  MISSED
+    skew, flops and SRAMs (ps)                 70.4    <= 80.0  met
+
+The scan shift missed because the check looked for build/scan/scan_chains.rpt,
+which the ECO's tree does not build (the chains are the base's); adf637d
+passes the base's chain report.
+The same check run by hand on try 6's final netlist with the base's chain
+report (``scripts/scan_shift.sh build/flow/6_final.v`` and r26's
+build/scan/scan_chains.rpt)::
+
+    chain 8  pclk      117 flops, returns its input inverted after 117 cycles: ok
+    SCAN SHIFT PASS: 9 chains, 5242 shift cycles
+The hand-off read-back fails on the Liberty model alone, as before (up to
+9.27 ps optimistic at SS on the scan inputs' hold).
+
+The picture is runs/r31_routed.png.

@@ -19,7 +19,7 @@ empty north-east corner.
 
 ## Status
 
-**The present RTL is not yet signed off.** Four faults were repaired in
+**The present RTL is not yet signed off** (r31: SIGNOFF OPEN on slew). Four faults were repaired in
 680024e (issue 26: divergence entries lost while the merge's clock was
 stopped, busy_write, an APB access held through a pclk reset carried out
 twice, APB read data cleared by a core reset), and one more in 946a742: a
@@ -39,9 +39,16 @@ two passes on its own leftover markers. On the ECO of r31's fourth try
 (ebe0f94), sign-off's equiv (6 of 6), rtl (6 of 6), structure and gatesim
 (24 of 24) passed; that try still left 2 pins over the slew limit on a reset
 net that feeds the ECO's new buffers. The fifth and sixth tries fed those
-buffers differently and left 20 and 23 pins over it (signoff/pending); the
-sixth (ab04a40) routed to 0 markers and reached setup +13.0 ps at SS and hold
-+0.8 ps at FF after the flavour stage, on the flow's own extraction.
+buffers differently and left 20 and 23 pins over it (signoff/pending).
+
+The sixth try (ab04a40) went through the whole sign-off: **SIGNOFF OPEN**,
+28 groups passed and electrical open on the slew of those reset nets alone
+(23 pins over 0.32 ns at SS, worst 0.622 ns at eco_reset_2/A), so the
+present RTL is not signed off. Routing passed (5 of 5, r30's last marker
+gone), and so did lvs, drc, equiv, rtl, gatesim, bench 16 of 16, slack and
+clocks: setup +13.5 ps at SS, hold +6.3 ps at FF, IR drop 1.77%, port skew
+44.1 ps, power 99.5 mW (picture runs/r31_routed.png). The own clock report
+at SS gives skew 70.4 ps (met) and insertion 357.8 ps (missed).
 
 Before the ECO, r26 to r30 laid out the repaired RTL of issue 26 from
 synthesis. r29 and r30 gave **SIGNOFF FAIL** on routing alone (4 M6
@@ -81,9 +88,9 @@ Open, with the cause (signoff/pending) and the runs:
 
 | Item | Figure | Cause and next step |
 |---|---|---|
-| Insertion | 358.9 ps (r29, extracted; r27: 358.0 ps, r22: 455.3 ps) | the 79 flops clocked from the trunk itself, at 13 to 18 levels; every region's latest sink is within 345.4 ps; four attempts recorded (regions, gate clones, SRAM buffers, planned leaf trees) |
+| Insertion | 357.8 ps (r31, extracted; r29: 358.9 ps, r22: 455.3 ps) | the 79 flops clocked from the trunk itself, at 13 to 18 levels; every region's latest sink is within 345.4 ps; four attempts recorded (regions, gate clones, SRAM buffers, planned leaf trees) |
 | Liberty model | up to 9.1 ps optimistic at SS (target inputs' hold), 1.4 ps at FF (r24, was 51.3 ps and 75.7 ps in r22's model); in r29 up to 9.27 ps at SS (scan inputs' hold) and 3.05 ps at FF | the chip's driving cell sees a model pin as one lumped capacitance; the read-back now fails on it, so `make handoff-check` fails |
-| Skew | 69.9 ps, met in r29 (r22: 106.5 ps) | not yet met in a run that signed off, since r29 failed sign-off's routing |
+| Skew | 70.4 ps, met in r31 (r22: 106.5 ps) | not yet met in a run that signed off, since r31's sign-off is open on slew |
 | Slew route | r31: 0 markers in every finished try of the ECO route, r30's last marker cleared; DRT-1231 still stops the first attempt in most tries | the route now routes again every net of the standard cells within 3 um of a pin without an access point, and the second attempt then finishes; the cause of DRT-1231 inside the router is not known |
 | Slew on the ECO's reset feeds | r31: 2 pins over 0.32 ns after the flavour stage in try 4, 23 in try 6 | the reset nets that feed the ECO's group buffers are routed again whole and reach far; three feeds tried; next: route and sign off the hub feed of 1684309 (BUFx4 hubs between the reset nets and the groups), of which only the ECO's first session has run |
 
@@ -113,7 +120,8 @@ it (CI of b8df504: 694 s with nothing beside it).
 ## Targets and results
 
 Figures are from r22, the clean make signoff of ac28ffa
-(runs/r22_clean_make.rst), unless the row names another run; r20 is the
+(runs/r22_clean_make.rst), unless the row names another run (r31: the
+functional ECO of ab04a40, runs/r31_function_eco.rst); r20 is the
 clean make signoff of a1b800a before the slew stage and the trunk balance
 (runs/r20_clean_make.rst). Clock figures are at SS, extracted, from
 scripts/clock_report.tcl; timing, electrical, IR and layout figures are the
@@ -121,13 +129,13 @@ sign-off run's.
 
 | Target | Specification | Result | From | Status |
 |---|---|---|---|---|
-| Setup at SS, func | slack not negative | +14.1 ps (r20: +20.4 ps) | r22 sign-off | met |
-| Hold at every corner | slack not negative | +2.2 ps at FF (r20: +7.3 ps) | r22 sign-off | met |
+| Setup at SS, func | slack not negative | +13.5 ps (r22: +14.1 ps) | r31 sign-off | met |
+| Hold at every corner | slack not negative | +6.3 ps at FF (r22: +2.2 ps) | r31 sign-off | met |
 | Clock-gating checks of the six gates | slack not negative | worst setup +644.2 ps (SS), hold +167.1 ps (FF), both modes | r12, scripts/gate_checks.tcl | met |
 | Trunk delay to each regional gate | at most 160 ps | 134.1 to 154.3 ps, branch 138.9 ps | r22 | met |
 | Spread of the trunk delays | at most 25 ps | 20.2 ps (26.4 ps in r19 and r20) | r22 | met |
-| Insertion delay | at most 350 ps | 455.3 ps; 358.0 ps in the r27 trial with the leaf trees | r22, r27 | missed |
-| Skew over flop and SRAM clock pins | at most 80 ps | 106.5 ps; 69.9 ps in the r27 trial with the leaf trees | r22, r27 | missed in a clean run |
+| Insertion delay | at most 350 ps | 357.8 ps (r22: 455.3 ps) | r31 own checks | missed |
+| Skew over flop and SRAM clock pins | at most 80 ps | 70.4 ps (r22: 106.5 ps) | r31 own checks | met in a run whose sign-off is open |
 | core_clk flops behind a regional gate | at least 90% | 98.96% (19,709 of 19,917) | r22 | met |
 | Port-register arrival from the mean | at most 62.5 ps | 58.3 ps (r20: 58.4 ps) | r22 sign-off | met |
 | SLVT share | at most 32% of cells | 12.5% of 133,790 cells | r22 | met |
@@ -135,11 +143,11 @@ sign-off run's.
 | Outline | die at most 88,960 um2 | 278 x 320 um, 88,960 um2 | r12 sign-off | met |
 | Static IR drop | at most 2.5% per rail | 1.67% worst rail | r22 sign-off | met |
 | Global route overflow | none | 0 | r12 | met |
-| Detailed routing | no marker | router 0 markers; sign-off routing 5 of 5 | r22 | met |
+| Detailed routing | no marker | router 0 markers; sign-off routing 5 of 5 | r31 | met |
 | DRC, LVS | no class of error beyond a stock block's | drc 3 of 3, lvs 7 of 7 | r22 sign-off | met |
 | GDS with the platform's layer map | streamed, cells as instances | streamed, no orphan cells, read back in KLayout | r12 | met |
 | Clock trees and clock slew | sign-off clocks | clock slew 55.6 ps at TT, every item met | r22 sign-off | met |
-| Slew, capacitance, port buffers | sign-off electrical | 0 pins over, electrical 13 of 13 (r19 and r20: 20 pins over at SS, 28 at TT, 35 at FF) | r22 sign-off | met |
+| Slew, capacitance, port buffers | sign-off electrical | 23 pins over at SS, 11 at TT, 9 at FF, all on the reset nets feeding the functional ECO (r22: 0 pins over, electrical 13 of 13) | r31 sign-off | open (signoff/pending) |
 | Power, workload at TT | stated | 102.6 mW | r22 sign-off | -- |
 | Replay throughput, workload run | at least 0.99 log words a cycle | 1.000 | r12 sign-off (bench, goals) | met |
 | Size | 100,000 cells planned | 96,601 without buffers and ties (1.0647e5 in all); sign-off size passes, at most 150,000. Apart from these, in the flow from the spare-cell stage: 46 spare groups of 552 gates, 19 flops and 46 tie cells, 62.5 um2 (0.10% of the L) | r12 sign-off; spares r25, placement | met |
@@ -147,7 +155,7 @@ sign-off run's.
 | Coverage | 90% of lines and branches | 99.2% of lines, 98.1% of branches | CI | met |
 | Clock-domain crossings | every crossing listed with its scheme | 6 of 6 | r12 sign-off | met |
 | Equivalence with the synthesized netlist | proved | 6 of 6, and rtl 6 of 6 | r12 sign-off | met |
-| Scan shift through every chain | every chain | 9 of 9 on the final netlist | r22 own checks | met |
+| Scan shift through every chain | every chain | 9 of 9 on the final netlist (r31: by hand with the base's chain report, since the own checks looked in the ECO's tree; fixed in adf637d) | r22 own checks, r31 | met |
 | Hand-off views | built and read back | every view read back at SS, TT and FF | r22 | met |
 
 The table of runs is runs/runs.rst.
