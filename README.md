@@ -104,12 +104,10 @@ r26, against r22's -16.2 ps; the hold ECO's setup sizing brings it to +3.0
 ps after its route (r26).
 
 CI runs the sign-off command's source checks at three cores from commit
-fa57925. .ci/run of ab04a40 (the repairs of issue 32, their tests and the
-functional ECO) passed in 790 s in a clean clone with an empty HOME, beside
-r31's hand-off views. The commits after it change documents,
-signoff/pending, flow/eco_function.tcl and the own checks' scan chain report
-(Makefile, mk/route.mk, scripts/own_checks.sh), which CI does not run; `make
--n ci` reads them in a clean clone. .ci/run of b75f705 (the r30 record) passed in 797 s in a clean clone
+fa57925. .ci/run of 43135e7 (the repairs of issue 32, their tests, the
+functional ECO and r31's records) passed in 806 s in a clean clone with an
+empty HOME, with nothing beside it; .ci/run of ab04a40 passed in 790 s beside
+r31's hand-off views. .ci/run of b75f705 (the r30 record) passed in 797 s in a clean clone
 with an empty HOME; .ci/run of 3224610 passed in 856 s beside r29's make.
 .ci/run of 944a90d (the repairs, their tests and the r26 and r27 records)
 passed in 975 s in a clean clone with an empty HOME; .ci/run of ab59439 passed
