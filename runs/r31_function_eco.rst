@@ -78,10 +78,11 @@ Tries
 -----
 
 r31 is ``make signoff THREADS=12 FLOW_THREADS=12 CLOCK_THREADS=8
-SCAN_THREADS=3 LAYOUT_BASE_TREE=/var/cache/samburu-rpe/r26
-SIGNOFF_RECORD=--record`` in a clean clone of main (tries 5 and 6 in a second
-clean clone), restarted after each fix below; make redid only the ECO stage
-and what follows it.
+SCAN_THREADS=3 LAYOUT_BASE_TREE=<r26's clone> SIGNOFF_RECORD=--record`` in a
+clean clone of main (tries 5 and 6 in a second clean clone), where
+LAYOUT_BASE_TREE names r26's clone, checked out at 1d081c8 with r26's and
+r30's stages in its build. It was restarted after each fix below; make redid
+only the ECO stage and what follows it.
 
 ========= ========== ================================================= ===================================
 Try       Commit     ECO route                                         Then
