@@ -461,8 +461,8 @@ against the log, so "every run" names the model's own checks.
        STATUS.mismatch. With the log full it is counted in DIV_STATUS.lost:
        in the count of the replay before when it is dropped before the
        start, which CTRL.start then restarts, and in the new count when it
-       is dropped at the start edge or later. STATUS.div_overflow is set
-       either way.
+       is dropped at the start edge or later. It sets STATUS.div_overflow
+       if it is the first loss of that count.
      - div_overflow (a B or R beat offered at each of 48 edges after the
        CTRL.start setup edge), busy_write (the same into a full log, 16
        edges)
