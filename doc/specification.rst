@@ -586,7 +586,10 @@ them, even through a core reset.
 rpe_regs holds the register file on clk_free, the sticky STATUS bits, the
 start sequence and STATUS.busy. A sticky bit is set when its unit's level
 rises (log_error, fetch_error, div_overflow), by a port_mismatch pulse
-(mismatch), or when STATUS.busy falls (done). STATUS.busy falls when
+(mismatch), or when STATUS.busy falls (done). The level that each rise is
+judged against is taken as low at replay_start for div_overflow, because an
+entry dropped at the start edge keeps that level high from the replay before,
+and its first loss must still set the bit. STATUS.busy falls when
 fetch_done is set and the busy outputs of fetch, the scoreboard and the ports
 are all low. It ignores the merge's busy, which stays high while the log holds
 entries for software. irq_core, a clk_free register, is synchronized into pclk

@@ -21,6 +21,8 @@
 # 13 of them on _099886_ behind a BUFx2, each reset net being routed again whole.)
 # Lost count. The term replay_start & reset_n & lose (lose = accept & full & !pop) is
 # ORed into the D pins of div_lost[0] and div_overflow.
+# STATUS edge. The D pin of the register that holds the last div_overflow level is
+# ANDed with replay_start's inverse.
 
 source flow/setup.tcl
 source flow/slacks.tcl
@@ -70,6 +72,7 @@ set sources [dict create]
 set pin_edits {}
 set named_nets [dict create]
 set lost_flops {}
+set seen_flops {}
 set in [open $flow_build/5_4_function_edits.txt]
 while {[gets $in line] >= 0} {
     if {[string match "#*" $line]} continue
@@ -79,6 +82,7 @@ while {[gets $in line] >= 0} {
         pin { lappend pin_edits [lrange $fields 1 3] }
         net { dict set named_nets [lindex $fields 1] [lindex $fields 2] }
         lost { lappend lost_flops [lindex $fields 1] }
+        seen { lappend seen_flops [lindex $fields 1] }
         default { error "eco: unread line in 5_4_function_edits.txt: $line" }
     }
 }
@@ -294,6 +298,21 @@ foreach name $lost_flops {
     puts "eco: $name takes the lost term through eco_lost_d_$index"
     incr index
 }
+
+# STATUS edge of div_overflow
+if {[llength $seen_flops] != 1} {
+    error "eco: [llength $seen_flops] registers of the div_overflow level in the edits, one expected"
+}
+set flop [find_inst [lindex $seen_flops 0]]
+set old_d [[$flop findITerm D] getNet]
+lassign [centre $flop] x y
+set gate [add_cell eco_seen_d AND2x2_ASAP7_75t_R $x $y]
+connect $gate A $old_d
+connect $gate B [nearest_source replay_n $x $y]
+set d_net [odb::dbNet_create $block eco_seen_d_net]
+connect $gate Y $d_net
+connect $flop D $d_net
+puts "eco: [$flop getName] takes replay_start's inverse through eco_seen_d"
 
 # cells left without loads
 # Starting from the nets that lost pins, a cell whose outputs no longer reach a pin goes,

@@ -4,8 +4,10 @@ Usage: eco_function_edits.py LAYOUT BASE_SYNTH NEW_SYNTH EDITS
 
 LAYOUT is the routed layout's netlist, BASE_SYNTH the synthesized netlist of the RTL it
 was built from, and NEW_SYNTH that of the RTL now. The RTL change takes replay_start out
-of the clear of some registers (the compare lanes and the ports' response capture) and
-adds a term to the merge's lost count, which is mended by hand below.
+of the clear of some registers (the compare lanes and the ports' response capture),
+adds a term to the merge's lost count and clears the register that holds the last
+div_overflow level for the STATUS edge at replay_start. The last two are mended by hand
+below.
 
 A register changes when its D pin depends on replay_start in BASE_SYNTH and not in
 NEW_SYNTH. Registers are matched by name, and Yosys's unnamed registers by their clock
@@ -15,7 +17,7 @@ with its truth table. The changed registers are walked back from their D pins to
 pins where a control net enters, and each such pin gets the same function with
 replay_start held low. The script stops on a gate whose output also reaches a register
 that keeps replay_start, on a function that is neither the reset nor its inverse, and
-on a register that would gain replay_start.
+on a register other than the div_overflow level's that would gain replay_start.
 """
 import collections
 import glob
@@ -181,6 +183,8 @@ for name in new.registers():
         new_by_key[new.key(name)].append(name)
 # Yosys's suffix of a register's name gives its reset kind, which the change may alter
 new_named = {name.split('$')[0]: name for name in new.registers() if not re.match(r'_\d+_$', name)}
+seen_flop = '\\u_regs.div_overflow_seen$_SDFF_PN0_'
+gains = []
 changed = set()
 for name in base.registers():
     old_replay = base.cells[name][1]['D'] in base.depends
@@ -197,13 +201,19 @@ for name in base.registers():
     else:
         sys.exit('eco edits: register %s is not in the new netlist' % name)
     if new_replay and not old_replay:
-        sys.exit('eco edits: register %s gains replay_start' % name)
+        if name != seen_flop:
+            sys.exit('eco edits: register %s gains replay_start' % name)
+        gains.append(name)
     if old_replay and not new_replay:
         if name not in cells or cells[name][1]['D'] not in depends:
             sys.exit('eco edits: register %s is not a register on replay_start in the layout' % name)
         changed.add(name)
 if not changed:
     sys.exit('eco edits: no register loses replay_start')
+if gains != [seen_flop]:
+    sys.exit('eco edits: %s does not gain replay_start' % seen_flop)
+if cells.get(seen_flop, (None, {}))[1].get('D') in depends:
+    sys.exit('eco edits: %s already reads replay_start in the layout' % seen_flop)
 
 # sources: replay_start's flop gives its inverse on QN, the core reset synchroniser's
 # last flop gives the reset itself on QN, and scan_mode holds the reset off
@@ -412,6 +422,7 @@ with open(edits_file, 'w') as out:
         out.write('net %s %s\n' % (key, database_name(found_nets[key])))
     for flop in lost_flops:
         out.write('lost %s\n' % database_name(flop))
+    out.write('seen %s\n' % database_name(seen_flop))
 
 unnamed = sorted(name for name in changed if re.match(r'_\d+_$', name))
 named = collections.Counter(re.sub(r'\[\d+\]', '', name.split('$')[0]).split('.', 1)[1] for name in changed

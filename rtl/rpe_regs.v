@@ -170,7 +170,9 @@ module rpe_regs #(
             engine_idle <= fetch_done & ~fetch_busy & ~sb_busy & ~(|port_busy);
             log_error_seen <= log_error;
             fetch_error_seen <= fetch_error;
-            div_overflow_seen <= div_overflow;
+            // A drop at the start edge keeps div_overflow high across the start, so the
+            // old level is forgotten there and the new replay's first loss still rises.
+            div_overflow_seen <= div_overflow & ~replay_start;
 
             if (start_request)
                 status_busy <= 1'b1;
