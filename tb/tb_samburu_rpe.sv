@@ -2174,6 +2174,160 @@ module tb_samburu_rpe;
         model.forget_unmatched();
     endtask
 
+    // One read data mismatch into the full log, so the replay ends with one lost
+    task automatic lose_one_mismatch();
+        logic [31:0] status;
+        target_config[1].data_error_pm = 1000;
+        gen_begin();
+        void'(emit(gen_plain(1, 0, 0)));
+        gen_end();
+        start_replay();
+        wait_replay(20000, 0);
+        targets_keep_up();
+        expect_reg(REG_DIV_STATUS, {16'd1, 16'd256}, "DIV_STATUS after one mismatch into the full log");
+        reg_read(REG_STATUS, status);
+        if (status !== 32'h32)
+            report_error($sformatf("STATUS %08h after one mismatch into the full log, expected done, div_overflow and mismatch",
+                                   status));
+        reg_write(REG_STATUS, 32'h3E);
+        expect_reg(REG_STATUS, 32'h0, "STATUS after clearing");
+        model.finish_replay();
+    endtask
+
+    // A stray beat beside CTRL.start whose entry meets a full log, after a replay that already lost one mismatch.
+    // A drop before the start is then the second loss of the old count and must leave STATUS.div_overflow
+    // clear. A drop at the start edge or later is the first loss of the new count and must set it.
+    task automatic second_loss_trial(int port, bit write, int delay, output int taken_edge, output int request_edge,
+                                     output int lost);
+        logic [3:0] id;
+        logic [31:0] value;
+        logic [31:0] expected;
+        string beat;
+
+        start_beside_beat(port, write, delay, id, taken_edge, request_edge, beat);
+        wait_replay(20000, 0);
+
+        // Lost count
+        reg_read(REG_DIV_STATUS, value);
+        lost = int'(value[31:16]);
+        if (value !== 32'h0000_0100 && value !== 32'h0001_0100)
+            report_error($sformatf("DIV_STATUS %08h after a %s into a full log with one loss before, expected 256 held and 0 or 1 lost",
+                                   value, beat));
+        if (taken_edge >= request_edge && lost != 1)
+            report_error($sformatf("DIV_STATUS %08h after a %s into a full log with one loss before, taken after the first log request at edge %0d, expected one lost",
+                                   value, beat, request_edge));
+
+        // Sticky bits
+        expected = (lost == 1) ? 32'h32 : 32'h22;
+        reg_read(REG_STATUS, value);
+        if (value !== expected)
+            report_error($sformatf("STATUS %08h after a %s into a full log with one loss before, %0d lost in the new replay, expected %08h",
+                                   value, beat, lost, expected));
+
+        // Both records
+        if (model.records_completed() != 2)
+            report_error($sformatf("%0d of 2 records complete beside a %s", model.records_completed(), beat));
+        for (int p = 0; p < PORTS; p++)
+            expect_reg(REG_PORT_DONE + 12'(4 * p),
+                       (p == (port + 1) % PORTS || p == (port + 2) % PORTS) ? 32'h1 : 32'h0,
+                       $sformatf("PORT_DONE%0d beside a %s", p, beat));
+        if (model.divergence_replay_count() != 1 || model.cause_count[CAUSE_UNEXPECTED_ID] != 1)
+            report_error($sformatf("second-loss start case not reached: %0d mismatches predicted beside a %s",
+                                   model.divergence_replay_count(), beat));
+
+        reg_write(REG_STATUS, 32'h3E);
+        expect_reg(REG_STATUS, 32'h0, "STATUS after clearing");
+        model.finish_replay();
+    endtask
+
+    // Stray B and then R beats offered 0 to 47 edges after the CTRL.start setup edge, the port taken in turn, each
+    // after a replay that ended with one loss. Edges are counted from the first log request, as in the full-log
+    // sweep above. Each channel must count one beat before the start and the next, one edge later, in the new
+    // replay, so that one drop falls on the start edge itself.
+    task automatic test_second_loss_start();
+        int taken_edge;
+        int request_edge;
+        int lost;
+        int offset;
+        int step;
+        int delay;
+        int last_before;
+        int first_after;
+        int before_delay;
+        int after_delay;
+        int low;
+        int high;
+        int setups;
+        int trials;
+        string sweep;
+        logic [63:0] entry;
+
+        knobs_default();
+        fill_divergence();
+        lose_one_mismatch();
+        setups = 1;
+        trials = 0;
+        for (int channel = 0; channel < 2; channel++) begin
+            last_before = -1000;
+            first_after = 1000;
+            before_delay = 0;
+            after_delay = 0;
+
+            // The handshake comes four to seven edges after the offer, varying from one replay to the next, so the
+            // sweep can step over the start edge. Up to 16 more trials then go back and forth between the two
+            // offers on either side of the gap until one lands in it.
+            step = 0;
+            while (step < 48 || (step < 64 && last_before > -1000 && first_after > last_before + 1)) begin
+                low = before_delay < after_delay ? before_delay : after_delay;
+                high = before_delay < after_delay ? after_delay : before_delay;
+                delay = step < 48 ? step : low + (step - 48) % (high - low + 1);
+                second_loss_trial((step + 2 * channel) % PORTS, channel == 0, delay, taken_edge, request_edge, lost);
+                step++;
+                trials++;
+                if (lost != 1) begin
+                    lose_one_mismatch();
+                    setups++;
+                end
+                if (taken_edge < 0 || request_edge < 0) continue;
+                offset = taken_edge - request_edge;
+                if (lost == 0 && offset > last_before) begin
+                    last_before = offset;
+                    before_delay = delay;
+                end
+                if (lost == 1 && offset < first_after) begin
+                    first_after = offset;
+                    after_delay = delay;
+                end
+            end
+
+            sweep = channel == 0 ? "B beats" : "R beats";
+            $display("%s into a full log after one loss, in edges from the first log request: counted before the start up to %0d, in the new replay from %0d, %0d trials",
+                     sweep, last_before, first_after, step);
+            if (last_before >= first_after)
+                report_error($sformatf("%s: one taken %0d edges from the first log request was counted before the start, one taken at %0d in the new replay",
+                                       sweep, last_before, first_after));
+            else if (first_after != last_before + 1)
+                report_error($sformatf("second-loss start case not reached: %s counted before the start up to %0d, in the new replay from %0d, in edges from the first log request",
+                                       sweep, last_before, first_after));
+        end
+
+        // Every stray beat and every setup mismatch was lost
+        for (int i = 0; i < 256; i++) begin
+            read_divergence(entry);
+            if (entry[20:18] != CAUSE_READ_DATA || entry[17:16] != 2'd1)
+                report_error($sformatf("entry %0d of the full log reads %s, expected a read data mismatch of port 1",
+                                       i, divergence_text(entry)));
+            void'(model.divergence_read(entry));
+        end
+        expect_reg(REG_DIV_STATUS, {16'd1, 16'd0}, "DIV_STATUS after draining the full log");
+        if (model.divergence_unmatched() != trials + setups) begin
+            report_error($sformatf("%0d mismatches unread after draining the full log, expected %0d stray beats and %0d setup mismatches",
+                                   model.divergence_unmatched(), trials, setups));
+            model.report_unmatched(4);
+        end
+        model.forget_unmatched();
+    endtask
+
     // The only fault of a replay is on the last beat of its last response, held 100 cycles past the rest
     task automatic test_last_response();
         gen_record_t record;
@@ -2454,6 +2608,7 @@ module tb_samburu_rpe;
     event run_pclk_hold;
     event run_core_reset_read;
     event run_full_log_start;
+    event run_second_loss_start;
     event test_finished;
 
     initial begin @(run_workload); test_workload(); ->test_finished; end
@@ -2476,13 +2631,21 @@ module tb_samburu_rpe;
     end
     initial begin @(run_random); test_random(); ->test_finished; end
     initial begin @(run_peak); test_peak(); ->test_finished; end
-    initial begin @(run_busy_write); test_busy_write(); restart(); test_full_log_start(); ->test_finished; end
+    initial begin
+        @(run_busy_write);
+        test_busy_write();
+        restart();
+        test_full_log_start();
+        test_second_loss_start();
+        ->test_finished;
+    end
     initial begin @(run_idle_response); test_idle_response(); ->test_finished; end
     initial begin @(run_start_response); test_start_response(); ->test_finished; end
     initial begin @(run_last_response); test_last_response(); ->test_finished; end
     initial begin @(run_pclk_hold); test_pclk_hold(); ->test_finished; end
     initial begin @(run_core_reset_read); test_core_reset_read(); ->test_finished; end
     initial begin @(run_full_log_start); test_full_log_start(); ->test_finished; end
+    initial begin @(run_second_loss_start); test_second_loss_start(); ->test_finished; end
 
     // Log entries requested
     always @(posedge core_clk)
@@ -2549,6 +2712,7 @@ module tb_samburu_rpe;
             "pclk_hold": ->run_pclk_hold;
             "core_reset_read": ->run_core_reset_read;
             "full_log_start": ->run_full_log_start;
+            "second_loss_start": ->run_second_loss_start;
             default: begin
                 report_error($sformatf("unknown test %s", test_name));
                 ->test_finished;
