@@ -21,8 +21,8 @@ after r08, before the closure runs r09 to r11. Rows L1 to L13 come from a
 review of the revised clock section (leaf trees of planned depth), made from
 the requirements and that section alone after the trials of r23 and before
 the change landed. Row N21 is the lack of spare cells for a metal-only fix, N22 the
-optimism of the Liberty model, N23 the slew stage's route on the repaired RTL, and N24 the beats taken
-around replay_start.
+optimism of the Liberty model, N23 the slew stage's route on the repaired RTL, N24 the beats taken
+around replay_start, and N25 the STATUS.div_overflow edge across a start.
 
 Bench runs are named by their +test name (Verification, Testbench runs, in
 samburu-rpe specification), unit testbenches and Murphi models by file name,
@@ -930,6 +930,18 @@ WINDOW_DEPTH 512.
        (runs/r31_function_eco.rst)
      - Fixed in the RTL and the bench. r31's layout: SIGNOFF OPEN, open on
        the slew of the reset nets that feed the ECO's new buffers
+   * - N25
+     - moderate
+     - After a replay that lost a mismatch, an entry dropped by a full log
+       at the edge of the next replay_start is that replay's first loss but
+       did not set STATUS.div_overflow. The merge keeps div_overflow high
+       across such a start, so rpe_regs saw no rise of the level.
+     - div_overflow_seen takes div_overflow & ~replay_start, so the level is
+       judged against low after every start (23792a8). log_error and
+       fetch_error fall at every start and needed no change.
+     - busy_write (a stray beat offered at each of 48 edges after CTRL.start
+       into a full log after a replay with one loss)
+     - Fixed in the RTL and the bench. Layout: r32, PENDING
 
 The review also checked these without finding a fault: the 30% notch and the
 macro area, pin counts against edge lengths, the enable hop to the regional

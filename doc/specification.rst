@@ -1499,7 +1499,12 @@ print.
        replays, each with one stray beat offered 0 to 15 edges after the
        CTRL.start setup edge, whose entry meets the full log. Each drop sets
        STATUS.div_overflow and is counted once, in the replay before the
-       start or in the new one from the start edge on.
+       start or in the new one from the start edge on. Then 96 or more
+       replays of two records after a replay that lost one mismatch, with
+       STATUS cleared and a stray B or R beat offered 0 to 47 edges after
+       the setup edge. A drop in the new count sets STATUS.div_overflow and
+       one before the start does not, and each channel must have a drop at
+       the start edge itself.
      - stray beats taken from 9 edges before to 2 after the first log
        request
 
