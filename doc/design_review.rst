@@ -910,9 +910,10 @@ WINDOW_DEPTH 512.
        signoffs of 0f74e1e and e7b86bb in r26's build
        (runs/r29_signoff.rst, runs/r30_signoff.rst); script test
        route_attempts
-     - Open: r30 (e7b86bb) passed every group but routing, which failed
-       on the router's one last marker, an M3 spacing violation to VDD's
-       via stack (runs/r30_signoff.rst)
+     - Fixed in the layout of r32, whose ECO route ran beside the slew
+       stage's wires, cleared r30's last marker and finished its first
+       attempt without DRT-1231; sign-off routing 5 of 5, SIGNOFF PASS
+       (runs/r32_function_eco.rst)
    * - N24
      - serious
      - A response beat that a port took in the cycles up to replay_start
@@ -926,10 +927,9 @@ WINDOW_DEPTH 512.
        (946a742). The layout takes the change as a functional ECO of the
        routed slew stage of 1d081c8 (flow/eco_function.tcl).
      - div_overflow (a stray beat offered at each of 48 edges after
-       CTRL.start), busy_write (the same into a full log); r31
-       (runs/r31_function_eco.rst)
-     - Fixed in the RTL and the bench. r31's layout: SIGNOFF OPEN, open on
-       the slew of the reset nets that feed the ECO's new buffers
+       CTRL.start), busy_write (the same into a full log); r31 and r32
+       (runs/r31_function_eco.rst, runs/r32_function_eco.rst)
+     - Fixed in the RTL, the bench and the layout: r32, SIGNOFF PASS
    * - N25
      - moderate
      - After a replay that lost a mismatch, an entry dropped by a full log
@@ -940,8 +940,9 @@ WINDOW_DEPTH 512.
        judged against low after every start (23792a8). log_error and
        fetch_error fall at every start and needed no change.
      - busy_write (a stray beat offered at each of 48 edges after CTRL.start
-       into a full log after a replay with one loss)
-     - Fixed in the RTL and the bench. Layout: r32, PENDING
+       into a full log after a replay with one loss); r32
+       (runs/r32_function_eco.rst)
+     - Fixed in the RTL, the bench and the layout: r32, SIGNOFF PASS
 
 The review also checked these without finding a fault: the 30% notch and the
 macro area, pin counts against edge lengths, the enable hop to the regional

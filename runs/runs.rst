@@ -82,6 +82,9 @@ r31   RTL of 946a742 as a functional ECO   GDS, sign-off:   +13.5     0.0       
       of 1d081c8's routed slew stage       OPEN (slew on
       (try 6, ab04a40)                     the ECO's reset
                                            feeds)
+r32   RTL of 23792a8 (issues 26, 32, 35)   GDS, sign-off:   +14.5     0.0        +6.7      0          0     17,855
+      as one functional ECO of the same    PASS
+      stage, hub feed (86d3b99)
 ===== ==================================== ================ ========= ========== ========= ========== ===== ===========
 
 Records: r01_first_synthesis.rst, r02_placement_ready_paths.rst,
@@ -91,7 +94,8 @@ r07_routed_pass.rst (with r07_clock_report.txt), r08_eco.rst,
 r10_congestion_and_clock.rst, r11_release.rst, r12_release.rst,
 r13_slew_and_notch.rst, r14_routed_eco.rst, r15_clean_eco.rst (with r16) and
 r17_clean_eco.rst (with r18), r19_clean_eco.rst, r20_clean_make.rst,
-r21_slew_trunk_trial.rst, r22_clean_make.rst, r23_leaf_trees.rst, r24_timing_model.rst, r25_spares.rst, r26_rtl_repairs.rst, r27_trial_without_slew.rst, r28_slew_route.rst, r29_signoff.rst, r30_signoff.rst and r31_function_eco.rst. r13's figures are the hold stage's own, on its
+r21_slew_trunk_trial.rst, r22_clean_make.rst, r23_leaf_trees.rst, r24_timing_model.rst, r25_spares.rst, r26_rtl_repairs.rst, r27_trial_without_slew.rst, r28_slew_route.rst, r29_signoff.rst, r30_signoff.rst, r31_function_eco.rst and
+r32_function_eco.rst. r13's figures are the hold stage's own, on its
 routed and extracted input, before it was killed; r14's and r16's are their ECO stage's own after
 the route, extracted. r21's are its second part's, from a sign-off run with --only
 (routing, drc, lvs, electrical, slack, clocks, parasitics, ir), so without a cell area. r10's figures are from

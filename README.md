@@ -19,42 +19,47 @@ empty north-east corner.
 
 ## Status
 
-**The present RTL is not yet signed off** (r31: SIGNOFF OPEN on slew). Four faults were repaired in
-680024e (issue 26: divergence entries lost while the merge's clock was
-stopped, busy_write, an APB access held through a pclk reset carried out
-twice, APB read data cleared by a core reset), and one more in 946a742: a
-response beat that a port took in the cycles up to replay_start was dropped
-with its entry, and an entry dropped by a full log at the start edge was
-counted nowhere (design review N24). Each fault has its own part of the
-testbench, which failed on the RTL before and passes now.
+**The present RTL is signed off: SIGNOFF PASS** in r32
+(runs/r32_function_eco.rst), with two of the project's own clock targets
+still open (below). Four faults were repaired in 680024e (issue 26: divergence
+entries lost while the merge's clock was stopped, busy_write, an APB access
+held through a pclk reset carried out twice, APB read data cleared by a core
+reset), one in 946a742 (issue 32: a response beat that a port took in the
+cycles up to replay_start was dropped with its entry, and an entry dropped by
+a full log at the start edge was counted nowhere, design review N24) and one
+in 23792a8 (issue 35: after a replay that lost a mismatch, a drop at the next
+start edge did not set STATUS.div_overflow, N25). Each fault has its own part
+of the testbench, which failed on the RTL before and passes now.
 
 The repaired RTL is laid out once, as a functional ECO of the routed slew
-stage of 1d081c8 (RTL of 680024e, stages of r26 and r30), in run r31
-(runs/r31_function_eco.rst). `make` builds that base in a worktree of
-1d081c8 with the base's own make, and flow/eco_function.tcl makes the RTL
-change in its netlist: 152 registers lose replay_start from their clear
-(found by comparing the synthesized netlists of both RTLs) and the lost count
-takes a new term. The ECO route runs beside the kept wires and takes up to
-two passes on its own leftover markers. On the ECO of r31's fourth try
-(ebe0f94), sign-off's equiv (6 of 6), rtl (6 of 6), structure and gatesim
-(24 of 24) passed; that try still left 2 pins over the slew limit on a reset
-net that feeds the ECO's new buffers. The fifth and sixth tries fed those
-buffers differently and left 20 and 23 pins over it (signoff/pending).
+stage of 1d081c8 (RTL of 680024e, stages of r26 and r30). `make` builds that
+base in a worktree of 1d081c8 with the base's own make, and
+flow/eco_function.tcl makes the RTL change in its netlist: 152 registers lose
+replay_start from their clear (found by comparing the synthesized netlists of
+both RTLs), the lost count takes a new term, and the register of the last
+div_overflow level takes replay_start's inverse. The clear pins are fed
+through BUFx4 hubs from the reset nets, and the ECO route runs beside the kept
+wires. r31 (runs/r31_function_eco.rst) laid out 946a742's RTL in six tries and
+ended OPEN on the slew of the reset nets that fed the ECO's buffers.
 
-The sixth try (ab04a40) went through the whole sign-off: **SIGNOFF OPEN**,
-28 groups passed and electrical open on the slew of those reset nets alone
-(23 pins over 0.32 ns at SS, worst 0.622 ns at eco_reset_2/A), so the
-present RTL is not signed off. Routing passed (5 of 5, r30's last marker
-gone), and so did lvs, drc, equiv, rtl, gatesim, bench 16 of 16, slack and
-clocks: setup +13.5 ps at SS, hold +6.3 ps at FF, IR drop 1.77%, port skew
-44.1 ps, power 99.5 mW (picture runs/r31_routed.png). The own clock report
-at SS gives skew 70.4 ps (met) and insertion 357.8 ps (missed).
+r32 is `make handoff bumps-check` in a clean clone of 23792a8 and then `make
+signoff` in the same clone at 86d3b99 (test, documents and pending list only),
+with the base from r26's build. The ECO route's first attempt routed 173
+nets to 0 markers, and the flavour stage left 0 slew violations. Sign-off:
+**SIGNOFF PASS**, 29 groups passed, among them routing 5 of 5, drc, lvs,
+equiv 6 of 6, gatesim 24 of 24, bench 16 of 16 and electrical 13 of 13.
+Setup +14.5 ps at SS, hold +6.7 ps at FF, IR drop 1.77%, port skew 43.9 ps,
+power 99.5 mW, cell area 17,855 um2 (picture runs/r32_routed.png,
+runs/signoff.csv). The own clock report at SS gives skew 70.3 ps and trunk
+spread 14.0 ps (met) and insertion 357.8 ps (missed), and the hand-off
+read-back still fails on the Liberty model, so `make signoff` ends with exit 2
+on those two pending items.
 
 Before the ECO, r26 to r30 laid out the repaired RTL of issue 26 from
 synthesis. r29 and r30 gave **SIGNOFF FAIL** on routing alone (4 M6
 spacing violations beside a kept trunk net in r29, one M3 spacing violation
-to a VDD via stack at (98.8, 125.0) um in r30). r31's ECO route cleared that
-marker (runs/r29_signoff.rst, runs/r30_signoff.rst).
+to a VDD via stack at (98.8, 125.0) um in r30), and the ECO route cleared
+that marker (runs/r29_signoff.rst, runs/r30_signoff.rst).
 
 r22 gave **SIGNOFF PASS** for the RTL before the repairs from one clean
 `make signoff` of commit ac28ffa (r22, runs/r22_clean_make.rst): 29 checks
@@ -88,16 +93,20 @@ Open, with the cause (signoff/pending) and the runs:
 
 | Item | Figure | Cause and next step |
 |---|---|---|
-| Insertion | 357.8 ps (r31, extracted; r29: 358.9 ps, r22: 455.3 ps) | the 79 flops clocked from the trunk itself, at 13 to 18 levels; every region's latest sink is within 345.4 ps; four attempts recorded (regions, gate clones, SRAM buffers, planned leaf trees) |
-| Liberty model | up to 9.1 ps optimistic at SS (target inputs' hold), 1.4 ps at FF (r24, was 51.3 ps and 75.7 ps in r22's model); in r29 up to 9.27 ps at SS (scan inputs' hold) and 3.05 ps at FF | the chip's driving cell sees a model pin as one lumped capacitance; the read-back now fails on it, so `make handoff-check` fails |
-| Skew | 70.4 ps, met in r31 (r22: 106.5 ps) | not yet met in a run that signed off, since r31's sign-off is open on slew |
-| Slew route | r31: 0 markers in every finished try of the ECO route, r30's last marker cleared; DRT-1231 still stops the first attempt in most tries | the route now routes again every net of the standard cells within 3 um of a pin without an access point, and the second attempt then finishes; the cause of DRT-1231 inside the router is not known |
-| Slew on the ECO's reset feeds | r31: 2 pins over 0.32 ns after the flavour stage in try 4, 23 in try 6 | the reset nets that feed the ECO's group buffers are routed again whole and reach far; three feeds tried; next: route and sign off the hub feed of 1684309 (BUFx4 hubs between the reset nets and the groups), of which only the ECO's first session has run |
+| Insertion | 357.8 ps (r32, extracted; r31: 357.8 ps, r29: 358.9 ps, r22: 455.3 ps) | the 79 flops clocked from the trunk itself, at 13 to 18 levels; every region's latest sink is within 345.5 ps; four attempts recorded (regions, gate clones, SRAM buffers, planned leaf trees) |
+| Liberty model | up to 9.1 ps optimistic at SS (target inputs' hold), 1.4 ps at FF (r24, was 51.3 ps and 75.7 ps in r22's model); in r32 up to 9.27 ps at SS (scan inputs' hold) and 3.39 ps at FF | the chip's driving cell sees a model pin as one lumped capacitance; the read-back now fails on it, so `make handoff-check` fails |
 
-Weaknesses: setup at SS is +3.0 ps in r29 (+14.1 ps in r22); the trunk
-balance stops on the port-register guard (r22: after one swap); the new bench
-parts sweep one stray beat per replay at a fixed pclk phase, and the full-log
-part only port 3 (runs/r31_function_eco.rst).
+Weaknesses: the trunk balance stops on the port-register guard (r22: after
+one swap). The ECO route's first attempt stopped on DRT-1231 (a pin without an
+access point, on a net that no stage changed) in four of r31's six tries but
+not in r32; the route then routes again every net of the standard cells within
+3 um of the pin, and the cause inside the router is not known. The bench
+parts of issues 32 and 35 sweep one stray beat per replay at a fixed pclk
+phase, and the full-log part of issue 32 only port 3. The bench's check at
+every replay's end requires STATUS.div_overflow to equal a non-zero
+DIV_STATUS.lost, which a first loss dropped just before a start would break in
+a correct design; no run reaches that case with the check
+(runs/r31_function_eco.rst, runs/r32_function_eco.rst).
 
 Setup at global route on the new trees is -34.7 ps in r23 and -68.5 ps in
 r26, against r22's -16.2 ps; the hold ECO's setup sizing brings it to +3.0
@@ -120,8 +129,8 @@ it (CI of b8df504: 694 s with nothing beside it).
 ## Targets and results
 
 Figures are from r22, the clean make signoff of ac28ffa
-(runs/r22_clean_make.rst), unless the row names another run (r31: the
-functional ECO of ab04a40, runs/r31_function_eco.rst); r20 is the
+(runs/r22_clean_make.rst), unless the row names another run (r32: the
+functional ECO of 23792a8, signed off, runs/r32_function_eco.rst); r20 is the
 clean make signoff of a1b800a before the slew stage and the trunk balance
 (runs/r20_clean_make.rst). Clock figures are at SS, extracted, from
 scripts/clock_report.tcl; timing, electrical, IR and layout figures are the
@@ -129,34 +138,34 @@ sign-off run's.
 
 | Target | Specification | Result | From | Status |
 |---|---|---|---|---|
-| Setup at SS, func | slack not negative | +13.5 ps (r22: +14.1 ps) | r31 sign-off | met |
-| Hold at every corner | slack not negative | +6.3 ps at FF (r22: +2.2 ps) | r31 sign-off | met |
+| Setup at SS, func | slack not negative | +14.5 ps (r22: +14.1 ps) | r32 sign-off | met |
+| Hold at every corner | slack not negative | +6.7 ps at FF (r22: +2.2 ps) | r32 sign-off | met |
 | Clock-gating checks of the six gates | slack not negative | worst setup +644.2 ps (SS), hold +167.1 ps (FF), both modes | r12, scripts/gate_checks.tcl | met |
-| Trunk delay to each regional gate | at most 160 ps | 134.1 to 154.3 ps, branch 138.9 ps | r22 | met |
-| Spread of the trunk delays | at most 25 ps | 20.2 ps (26.4 ps in r19 and r20) | r22 | met |
-| Insertion delay | at most 350 ps | 357.8 ps (r22: 455.3 ps) | r31 own checks | missed |
-| Skew over flop and SRAM clock pins | at most 80 ps | 70.4 ps (r22: 106.5 ps) | r31 own checks | met in a run whose sign-off is open |
-| core_clk flops behind a regional gate | at least 90% | 98.96% (19,709 of 19,917) | r22 | met |
-| Port-register arrival from the mean | at most 62.5 ps | 58.3 ps (r20: 58.4 ps) | r22 sign-off | met |
-| SLVT share | at most 32% of cells | 12.5% of 133,790 cells | r22 | met |
-| Utilization of the L | 53% to 65% | 61.0% routed | r22 | met |
+| Trunk delay to each regional gate | at most 160 ps | 129.4 to 143.4 ps, branch 132.8 ps (r22: 134.1 to 154.3 ps) | r32 own checks | met |
+| Spread of the trunk delays | at most 25 ps | 14.0 ps (r22: 20.2 ps) | r32 own checks | met |
+| Insertion delay | at most 350 ps | 357.8 ps (r22: 455.3 ps) | r32 own checks | missed (signoff/pending) |
+| Skew over flop and SRAM clock pins | at most 80 ps | 70.3 ps (r22: 106.5 ps) | r32 own checks | met |
+| core_clk flops behind a regional gate | at least 90% | 98.96% (19,741 of 19,949) | r32 own checks | met |
+| Port-register arrival from the mean | at most 62.5 ps | 43.9 ps (r22: 58.3 ps) | r32 sign-off | met |
+| SLVT share | at most 32% of cells | 12.5% of 130,783 cells | r32 own checks | met |
+| Utilization of the L | 53% to 65% | 60.5% (r22: 61.0%) | r32 own checks (floorplan) | met |
 | Outline | die at most 88,960 um2 | 278 x 320 um, 88,960 um2 | r12 sign-off | met |
-| Static IR drop | at most 2.5% per rail | 1.67% worst rail | r22 sign-off | met |
+| Static IR drop | at most 2.5% per rail | 1.77% worst rail (VSS; VDD 1.59%) | r32 sign-off | met |
 | Global route overflow | none | 0 | r12 | met |
-| Detailed routing | no marker | router 0 markers; sign-off routing 5 of 5 | r31 | met |
-| DRC, LVS | no class of error beyond a stock block's | drc 3 of 3, lvs 7 of 7 | r22 sign-off | met |
+| Detailed routing | no marker | router 0 markers; sign-off routing 5 of 5 | r32 | met |
+| DRC, LVS | no class of error beyond a stock block's | drc 3 of 3, lvs 7 of 7 | r32 sign-off | met |
 | GDS with the platform's layer map | streamed, cells as instances | streamed, no orphan cells, read back in KLayout | r12 | met |
-| Clock trees and clock slew | sign-off clocks | clock slew 55.6 ps at TT, every item met | r22 sign-off | met |
-| Slew, capacitance, port buffers | sign-off electrical | 23 pins over at SS, 11 at TT, 9 at FF, all on the reset nets feeding the functional ECO (r22: 0 pins over, electrical 13 of 13) | r31 sign-off | open (signoff/pending) |
-| Power, workload at TT | stated | 102.6 mW | r22 sign-off | -- |
+| Clock trees and clock slew | sign-off clocks | clock slew 56.8 ps at TT, every item met | r32 sign-off | met |
+| Slew, capacitance, port buffers | sign-off electrical | 0 pins over, worst slew 0.306 ns at FF against 0.32 ns; electrical 13 of 13 (r31: 23 pins over at SS) | r32 sign-off | met |
+| Power, workload at TT | stated | 99.5 mW (r22: 102.6 mW) | r32 sign-off | -- |
 | Replay throughput, workload run | at least 0.99 log words a cycle | 1.000 | r12 sign-off (bench, goals) | met |
 | Size | 100,000 cells planned | 96,601 without buffers and ties (1.0647e5 in all); sign-off size passes, at most 150,000. Apart from these, in the flow from the spare-cell stage: 46 spare groups of 552 gates, 19 flops and 46 tie cells, 62.5 um2 (0.10% of the L) | r12 sign-off; spares r25, placement | met |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 (survivors listed) | r12 sign-off | met |
 | Coverage | 90% of lines and branches | 99.2% of lines, 98.1% of branches | CI | met |
 | Clock-domain crossings | every crossing listed with its scheme | 6 of 6 | r12 sign-off | met |
-| Equivalence with the synthesized netlist | proved | 6 of 6, and rtl 6 of 6 | r12 sign-off | met |
-| Scan shift through every chain | every chain | 9 of 9 on the final netlist (r31: by hand with the base's chain report, since the own checks looked in the ECO's tree; fixed in adf637d) | r22 own checks, r31 | met |
-| Hand-off views | built and read back | every view read back at SS, TT and FF | r22 | met |
+| Equivalence with the synthesized netlist | proved | 6 of 6, and rtl 6 of 6 | r32 sign-off | met |
+| Scan shift through every chain | every chain | 9 of 9 on the final netlist, with the layout base's chain report | r32 own checks | met |
+| Hand-off views | built and read back | netlist, GDS and block views read back at SS, TT and FF; the Liberty model's read-back fails, up to 9.27 ps optimistic at SS | r32 | open (signoff/pending) |
 
 The table of runs is runs/runs.rst.
 
