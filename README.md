@@ -113,7 +113,9 @@ r26, against r22's -16.2 ps; the hold ECO's setup sizing brings it to +3.0
 ps after its route (r26).
 
 CI runs the sign-off command's source checks at three cores from commit
-fa57925. .ci/run of 43135e7 (the repairs of issue 32, their tests, the
+fa57925. .ci/run of e7eca49 (the repair of issue 35, its test, r32's sign-off and
+records) passed in 974 s in a clean clone with an empty HOME, with nothing
+beside it. .ci/run of 43135e7 (the repairs of issue 32, their tests, the
 functional ECO and r31's records) passed in 806 s in a clean clone with an
 empty HOME, with nothing beside it; .ci/run of ab04a40 passed in 790 s beside
 r31's hand-off views. .ci/run of b75f705 (the r30 record) passed in 797 s in a clean clone
