@@ -20,7 +20,7 @@ of any set, so each falls at every start, and they are unchanged.
 Test
 ----
 
-28c4380 adds a part to the busy_write run: a full log, a replay that loses
+bf2eee5 adds a part to the busy_write run: a full log, a replay that loses
 one mismatch, STATUS cleared without reading the log, then replays of two
 records with a stray B or R beat offered 0 to 47 edges after the CTRL.start
 setup edge. A drop in the new count must leave STATUS 0x32 and one before the
